@@ -39,7 +39,7 @@ module monal_sram #(
   end
 
   assign macro_men = req & ~bist_en & ~bist_en_q;
-  assign bist_in_range = (bist_addr < 9'(DEPTH));
+  assign bist_in_range = ({1'b0, bist_addr} < 10'(DEPTH));
   assign macro_bist_men = bist_req & bist_in_range;
 
   // read data capture at the pin edge
