@@ -47,6 +47,6 @@ module part_point_fifo (
   end
 
   // The sender keeps at most 8 words outstanding and asks only while ready.
-  a_no_overflow : assert property (@(posedge clk) !rst_n || !push || pop || (used != 6'd32));
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !push || pop || (used != 6'd32));
 
 endmodule
