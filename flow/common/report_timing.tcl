@@ -1,0 +1,28 @@
+# Timing of a saved stage: setup at the slow corner, hold at the fast one
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_DB)
+read_sdc $::env(TIMING_SDC)
+source $::env(RC_TCL)
+estimate_parasitics -placement
+
+set report $::env(REPORT)
+report_wns -digits 3 > $report
+set summary [open $report a]
+foreach {corner side} {slow max slow min fast max fast min} {
+  puts $summary [format "worst %s slack %s %.3f" $side $corner [worst_slack -$side -corner $corner]]
+}
+puts $summary [format "tns max %.3f" [total_negative_slack -max]]
+puts $summary [format "tns min %.3f" [total_negative_slack -min]]
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $report
+report_design_area >> $report
+check_placement
