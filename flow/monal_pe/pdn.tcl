@@ -1,0 +1,74 @@
+# Power grid of the top: VDD for the top's cells and SRAMs, VDD_SRCH and VSS
+# combs over the partitions, all three in a ring around the core
+
+# global connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+add_global_connection -net VDD_SRCH -inst_pattern {u_part[0-3]} -pin_pattern {^VDD_SRCH$} -power
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SRCH
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set part [[$block findInst u_part0] getMaster]
+set part_w [expr {[$part getWidth] / double($dbu)}]
+set part_h [expr {[$part getHeight] / double($dbu)}]
+set core [$block getCoreArea]
+set core_w [expr {[$core dx] / double($dbu)}]
+set core_h [expr {[$core dy] / double($dbu)}]
+set spine_w [expr {$core_w - 2 * $part_w}]
+set band_h [expr {$core_h - 2 * $part_h}]
+
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+
+# The ring carries all three nets along the die edges, so it is also the
+# outer north-south backbone of every partition's combs and holds the taps.
+add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 \
+  -core_offsets 3.0 -nets {VDD_SRCH VSS VDD}
+
+# rails under the top's cells
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+
+# TopMetal1 straps over the spine and band. Over a partition they meet the
+# abstract's obstruction and are cut there.
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -nets {VDD VSS} \
+  -extend_to_core_ring
+
+# Inner backbones of the combs, one pair at each side of the spine
+add_pdn_stripe -grid top -layer TopMetal1 -width 10.0 -spacing 2.0 -pitch [expr {$spine_w - 40.0}] \
+  -offset [expr {$part_w + 8.0}] -number_of_straps 2 -nets {VDD_SRCH VSS} -extend_to_core_ring
+
+# TopMetal2 over the band for VDD and VSS
+set band_pitch 30.0
+add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -pitch $band_pitch \
+  -offset [expr {$part_h + 12.0}] -number_of_straps [expr {int(($band_h - 24.0) / $band_pitch)}] \
+  -nets {VDD VSS} -extend_to_core_ring
+
+# Combs over the partitions. The top owns only TopMetal2 there, so the
+# VDD_SRCH and VSS teeth alternate across each partition and reach the
+# backbones at both of its sides.
+set comb_pitch 30.0
+set teeth [expr {int(($part_h - 12.0) / $comb_pitch)}]
+add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch $comb_pitch -offset 6.0 \
+  -number_of_straps $teeth -nets {VDD_SRCH VSS} -extend_to_core_ring
+add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch $comb_pitch \
+  -offset [expr {$part_h + $band_h + 6.0}] -number_of_straps $teeth -nets {VDD_SRCH VSS} -extend_to_core_ring
+
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# SRAMs: Metal5 across their Metal4 supply pins, up to the TopMetal1 straps.
+# Metal5 stays off the rows, because core straps there took the via stacks
+# from Metal1 to TopMetal1 and left whole stretches of rails unconnected.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 11.24 -offset 2.0 -nets {VDD VSS}
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Partitions: their TopMetal1 supply pins take the teeth at every crossing
+define_pdn_grid -name partition -macro -cells {search_partition} -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
