@@ -202,10 +202,8 @@ module top_search
     end else if (start) begin
       entry_valid <= '0;
     end else if (running && insert) begin
-      for (int i = 0; i < CANDIDATES; i++) begin
-        if (goes_before[i])
-          entry_valid[i] <= 1'b1;
-      end
+      // The valid entries are always a prefix of the list, one longer per insert.
+      entry_valid <= {entry_valid[CANDIDATES-2:0], 1'b1};
     end
   end
 
