@@ -328,6 +328,7 @@ with OKAY.
      - POWER
      - RW
      - 0 on: 1 asks for the search domain on, 0 for off. Reset value 0.
+       Cleared by a loss of srch_pwr_good while powered.
    * - 0x020
      - THRESHOLD
      - RW
@@ -476,8 +477,11 @@ Power
   srch_pwr_good has been seen low since the request last fell, waits for it
   to rise, holds reset 8 cycles with the clock on, releases reset and the
   clamps, rebroadcasts a valid map and then reports ON (IRQ power_on). If
-  srch_pwr_good falls while ON, the sequencer clamps at once and goes to
-  WAIT_OFF.
+  srch_pwr_good falls while the partitions are powered (RESET_HOLD,
+  BROADCAST or ON), the sequencer clamps at once, clears POWER.on and goes
+  through WAIT_OFF to OFF (IRQ power_off). It stays OFF until software writes
+  POWER.on = 1 again, because the chip may have removed the supply on
+  purpose.
 
 Memory BIST
   BIST is accepted only when capture, chamfer, broadcast, search, refine and
