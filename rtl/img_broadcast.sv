@@ -3,6 +3,7 @@ module img_broadcast (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  input  logic        abort,
   output logic        busy,
   output logic        done,
 
@@ -35,6 +36,13 @@ module img_broadcast (
       done <= 1'b0;
       reading <= 1'b0;
       read_addr <= '0;
+      wait_valid <= 1'b0;
+      data_valid <= 1'b0;
+      map_wr_valid <= 1'b0;
+    end else if (abort) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      reading <= 1'b0;
       wait_valid <= 1'b0;
       data_valid <= 1'b0;
       map_wr_valid <= 1'b0;

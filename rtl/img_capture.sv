@@ -20,6 +20,12 @@ module img_capture (
 
   logic        wr_rst_n;
   logic        rd_rst_n;
+  logic [1:0]  delay_valid;
+  logic [1:0]  delay_sof;
+  logic [1:0][15:0] delay_data;
+  logic        pixel_valid;
+  logic        pixel_sof;
+  logic [15:0] pixel_data;
   logic [1:0]  position;
   logic [47:0] held_pixels;
   logic        held_sof;
@@ -45,15 +51,28 @@ module img_capture (
     .rst_out_n (rd_rst_n)
   );
 
+  // The pixel inputs are delayed by the two stages of u_wr_reset, so a
+  // pix_sof in the first cycle after a reset ends reaches the packing just
+  // as its reset is released. The stages have no reset for that reason.
+  always_ff @(posedge pix_clk) begin
+    delay_valid <= {delay_valid[0], pix_valid};
+    delay_sof <= {delay_sof[0], pix_sof};
+    delay_data <= {delay_data[0], pix_data};
+  end
+
+  assign pixel_valid = delay_valid[1];
+  assign pixel_sof = delay_sof[1];
+  assign pixel_data = delay_data[1];
+
   // packing
-  assign wr_en = pix_valid & ~pix_sof & (position == 2'd3);
+  assign wr_en = pixel_valid & ~pixel_sof & (position == 2'd3);
 
   always_ff @(posedge pix_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       position <= '0;
       held_sof <= 1'b0;
-    end else if (pix_valid) begin
-      if (pix_sof) begin
+    end else if (pixel_valid) begin
+      if (pixel_sof) begin
         position <= 2'd1;
         held_sof <= 1'b1;
       end else begin
@@ -65,8 +84,8 @@ module img_capture (
   end
 
   always_ff @(posedge pix_clk) begin
-    if (pix_valid)
-      held_pixels <= {pix_data, held_pixels[47:16]};
+    if (pixel_valid)
+      held_pixels <= {pixel_data, held_pixels[47:16]};
   end
 
   img_async_fifo #(
@@ -75,7 +94,7 @@ module img_capture (
     .wr_clk      (pix_clk),
     .wr_rst_n    (wr_rst_n),
     .wr_en       (wr_en),
-    .wr_data     ({held_sof, pix_data, held_pixels}),
+    .wr_data     ({held_sof, pixel_data, held_pixels}),
     .wr_overflow (wr_overflow),
     .rd_clk      (clk),
     .rd_rst_n    (rd_rst_n),

@@ -61,7 +61,10 @@ module img_schedule (
   end
 
   // Done is checked as well as busy, because busy falls in the cycle of done.
-  assign broadcast_free = ~broadcast_busy & ~broadcast_done & ~chamfer_busy;
+  // An unload also stops the broadcast itself and forgets a rebroadcast, or
+  // one cut by a loss of power could end after the next power-up and report
+  // that rebroadcast done before the banks were written again.
+  assign broadcast_free = ~broadcast_busy & ~broadcast_done & ~chamfer_busy & ~map_unload;
   assign auto_start = map_valid & ~map_loaded & partitions_on & ~search_busy & broadcast_free;
   assign rebroadcast_start = rebroadcast_pending & broadcast_free & map_valid;
   assign rebroadcast_empty = rebroadcast_pending & broadcast_free & ~map_valid;
@@ -76,11 +79,11 @@ module img_schedule (
       evt_rebroadcast_done <= rebroadcast_empty | (rebroadcast_running & broadcast_done);
       if (cmd_rebroadcast)
         rebroadcast_pending <= 1'b1;
-      else if (rebroadcast_start || rebroadcast_empty)
+      else if (rebroadcast_start || rebroadcast_empty || map_unload)
         rebroadcast_pending <= 1'b0;
       if (rebroadcast_start)
         rebroadcast_running <= 1'b1;
-      else if (broadcast_done)
+      else if (broadcast_done || map_unload)
         rebroadcast_running <= 1'b0;
     end
   end

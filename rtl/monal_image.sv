@@ -310,6 +310,7 @@ module monal_image (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (broadcast_start),
+    .abort        (map_unload),
     .busy         (broadcast_busy),
     .done         (broadcast_done),
     .even_req     (broadcast_even_req),

@@ -389,6 +389,7 @@ module monal_pe
     .partitions_on      (partitions_on),
     .evt_power_on       (evt_power_on),
     .evt_power_off      (evt_power_off),
+    .power_lost         (power_lost),
     .power_on           (power_on),
     .search_busy        (search_busy),
     .list_pending       (list_pending),

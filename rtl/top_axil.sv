@@ -1,8 +1,8 @@
 // AXI4-Lite subordinate on the divided clock.
 // Addresses and data are held here and handed to the core registers one
 // access at a time as a strobe that lasts one divided cycle, and the answer
-// is taken at the next divided edge. While the core is in reset nothing is
-// accepted, and an access already held is answered SLVERR.
+// is taken at the next divided edge. While either side is in reset nothing
+// is accepted, and an access held across a core reset is answered SLVERR.
 module top_axil (
   input  logic        axil_clk,
   input  logic        rst_n,
@@ -59,9 +59,11 @@ module top_axil (
   logic        choose_read;
   logic        power_flop;
 
-  assign awready = !aw_held && core_active;
-  assign wready = !w_held && core_active;
-  assign arready = !ar_held && core_active;
+  // Ready waits for the synchronized reset as well, because the flops below
+  // ignore a handshake until it has left the synchronizer.
+  assign awready = !aw_held && core_active && rst_n;
+  assign wready = !w_held && core_active && rst_n;
+  assign arready = !ar_held && core_active && rst_n;
 
   assign write_pending = aw_held && w_held && !bvalid && !strobe;
   assign read_pending = ar_held && !rvalid && !strobe;
@@ -79,8 +81,6 @@ module top_axil (
       write_spoiled <= 1'b0;
       read_spoiled <= 1'b0;
       last_write <= 1'b0;
-      strobe <= 1'b0;
-      strobe_write <= 1'b0;
       bvalid <= 1'b0;
       bresp <= OKAY;
       rvalid <= 1'b0;
@@ -105,19 +105,18 @@ module top_axil (
         read_spoiled <= 1'b1;
 
       if (strobe) begin
-        strobe <= 1'b0;
         if (strobe_write) begin
           aw_held <= 1'b0;
           w_held <= 1'b0;
           write_spoiled <= 1'b0;
           bvalid <= 1'b1;
-          bresp <= core_active ? OKAY : SLVERR;
+          bresp <= OKAY;
         end else begin
           ar_held <= 1'b0;
           read_spoiled <= 1'b0;
           rvalid <= 1'b1;
-          rresp <= core_active ? OKAY : SLVERR;
-          rdata <= core_active ? core_rdata : 32'd0;
+          rresp <= OKAY;
+          rdata <= core_rdata;
         end
       end else if (choose_write) begin
         last_write <= 1'b1;
@@ -127,9 +126,6 @@ module top_axil (
           write_spoiled <= 1'b0;
           bvalid <= 1'b1;
           bresp <= SLVERR;
-        end else begin
-          strobe <= 1'b1;
-          strobe_write <= 1'b1;
         end
       end else if (choose_read) begin
         last_write <= 1'b0;
@@ -139,11 +135,26 @@ module top_axil (
           rvalid <= 1'b1;
           rresp <= SLVERR;
           rdata <= '0;
-        end else begin
-          strobe <= 1'b1;
-          strobe_write <= 1'b0;
         end
       end
+    end
+  end
+
+  // The core samples the strobe on its own clock, so an AXI4-Lite reset
+  // clears it only at a divided edge. A core reset clears it at once, since
+  // the registers behind it are then in reset too.
+  always_ff @(posedge axil_clk or negedge core_active) begin
+    if (!core_active) begin
+      strobe <= 1'b0;
+      strobe_write <= 1'b0;
+    end else if (!rst_n || strobe) begin
+      strobe <= 1'b0;
+    end else if (choose_write && !write_spoiled && write_full) begin
+      strobe <= 1'b1;
+      strobe_write <= 1'b1;
+    end else if (choose_read && !read_spoiled) begin
+      strobe <= 1'b1;
+      strobe_write <= 1'b0;
     end
   end
 

@@ -134,12 +134,9 @@ module top_power_seq (
             end
           end
 
-          // A rebroadcast cut by a loss can still end and set map_loaded,
-          // so the unload is repeated on the way into OFF.
           WAIT_OFF: begin
             if (!power_good) begin
               state <= OFF;
-              map_unload <= 1'b1;
               evt_power_off <= announce_off;
               announce_off <= 1'b0;
             end

@@ -48,6 +48,7 @@ module top_regs
   input  logic                               partitions_on,
   input  logic                               evt_power_on,
   input  logic                               evt_power_off,
+  input  logic                               power_lost,
   output logic                               power_on,
 
   // search and refine
@@ -258,7 +259,6 @@ module top_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= '0;
-      power_on <= 1'b0;
       threshold <= 20'h08000;
       crop_x <= '0;
       track <= 1'b0;
@@ -274,7 +274,6 @@ module top_regs
     end else if (write_act) begin
       case (addr)
         ADDR_IRQ_ENABLE: irq_enable <= wdata[6:0];
-        ADDR_POWER: power_on <= wdata[0];
         ADDR_THRESHOLD: threshold <= wdata[19:0];
         ADDR_CROP: begin
           crop_x <= wdata[5:0];
@@ -294,6 +293,17 @@ module top_regs
         default: ;
       endcase
     end
+  end
+
+  // A loss of power-good clears the request, so the domain stays off until
+  // software asks again. The loss wins over a write in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      power_on <= 1'b0;
+    else if (power_lost)
+      power_on <= 1'b0;
+    else if (write_act && (addr == ADDR_POWER))
+      power_on <= wdata[0];
   end
 
   assign window_wdata = {mw_wdata_hi, mw_wdata_lo};
