@@ -481,7 +481,8 @@ Power
   BROADCAST or ON), the sequencer clamps at once, clears POWER.on and goes
   through WAIT_OFF to OFF (IRQ power_off). It stays OFF until software writes
   POWER.on = 1 again, because the chip may have removed the supply on
-  purpose.
+  purpose. A broadcast cut by the loss is abandoned, and the next
+  power-up broadcasts the map again from its first word.
 
 Memory BIST
   BIST is accepted only when capture, chamfer, broadcast, search, refine and
@@ -555,7 +556,9 @@ Resets
        counted; the core side keeps running.
 
 After the last reset ends, the first access may come in the next cycle of
-its clock.
+its clock. The pixel port takes a pix_sof in the first pix_clk cycle after
+pix_rst_n ends, and the AXI4-Lite port holds ready low until its reset has
+passed its synchronizer, so an access in that cycle waits two cycles.
 
 Integration notes
 -----------------
