@@ -67,7 +67,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "monal_pe_tb",
+    "files": [
+      "tb/monal_model.sv",
+      "tb/monal_axil_manager.sv",
+      "tb/monal_template_store.sv",
+      "tb/monal_camera.sv",
+      "tb/monal_power_switch.sv",
+      "tb/monal_thru_bus.sv",
+      "tb/monal_pe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_pix",
+      "+test=reset_all +seed=3",
+      "+test=power",
+      "+test=power_search",
+      "+test=bist",
+      "+test=thru +seed=2",
+      "+test=review",
+      "+test=refine_overlap",
+      "+test=srch_off"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "tb/monal_model.sv",
   "macros": [

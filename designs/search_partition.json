@@ -13,14 +13,91 @@
     "rtl/search_partition.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8, "target_ns": 8}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8,
+      "target_ns": 8
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "monal_pe_tb",
+    "files": [
+      "rtl/monal_clock_gate.sv",
+      "rtl/monal_clamp.sv",
+      "rtl/monal_sync.sv",
+      "rtl/monal_reset_sync.sv",
+      "rtl/img_async_fifo.sv",
+      "rtl/img_binning.sv",
+      "rtl/img_broadcast.sv",
+      "rtl/img_capture.sv",
+      "rtl/img_chamfer.sv",
+      "rtl/img_crop.sv",
+      "rtl/img_frame.sv",
+      "rtl/img_open.sv",
+      "rtl/img_schedule.sv",
+      "rtl/monal_image.sv",
+      "rtl/top_axil.sv",
+      "rtl/top_bist_ctrl.sv",
+      "rtl/top_fetch.sv",
+      "rtl/top_mem_window.sv",
+      "rtl/top_part_clamp.sv",
+      "rtl/top_power_seq.sv",
+      "rtl/top_refine.sv",
+      "rtl/top_regs.sv",
+      "rtl/top_search.sv",
+      "rtl/top_thru_slice.sv",
+      "rtl/monal_pe.sv",
+      "tb/monal_model.sv",
+      "tb/monal_axil_manager.sv",
+      "tb/monal_template_store.sv",
+      "tb/monal_camera.sv",
+      "tb/monal_power_switch.sv",
+      "tb/monal_thru_bus.sv",
+      "tb/monal_pe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_pix",
+      "+test=reset_all +seed=3",
+      "+test=power",
+      "+test=power_search",
+      "+test=bist",
+      "+test=thru +seed=2",
+      "+test=review",
+      "+test=refine_overlap",
+      "+test=srch_off"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/search_partition/config.mk", "sdc": ["constraints/search_partition_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/search_partition/config.mk",
+    "sdc": [
+      "constraints/search_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
