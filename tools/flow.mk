@@ -10,9 +10,11 @@ KIT_TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 KIT_CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 KIT_SLOW_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 KIT_FAST_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_TYP_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_LEFS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 SRAM_SLOW_LIBS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 SRAM_FAST_LIBS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+SRAM_TYP_LIBS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Scan flops are left to the swap after the floorplan, and clock gates come
 # only from the RTL.
@@ -28,11 +30,19 @@ define run_synthesis
 	  $(GATESYN) --run-record $(SYNTH_DIR)/run.json $(ROOT)/tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
 endef
 
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it,
+# and aims at the libraries' slew limit unless -max_slew is given (sign-off
+# allows 150 ps at the clock pins at the typical corner). CTS_ARGS replaces
+# every other tree setting, so the cluster size of the level's configuration
+# is repeated here.
+CTS_CLUSTER_SIZE := $(shell sed -n 's/^export CTS_CLUSTER_SIZE *= *//p' $(FLOW_CONFIG))
+LAYOUT_CTS_ARGS := $(if $(CTS_CLUSTER_SIZE),-sink_clustering_size $(CTS_CLUSTER_SIZE)) -max_skew 0.15 -max_slew 0.15
+
 # layout stages of OpenROAD-flow-scripts, run by laypnr
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(BUILD_DIR) \
   PROJECT_ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYPNR) \
-  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
+  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) CTS_ARGS="$(LAYOUT_CTS_ARGS)"
 
 define run_layout
 	$(LAYOUT_MAKE) $(1) > $(LOG_DIR)/$(2).log 2>&1
@@ -44,12 +54,26 @@ define write_def
 	  $(LAYPNR) -no_splash -exit $(ROOT)/flow/common/write_def.tcl > $(LOG_DIR)/$(1)_def.log 2>&1
 endef
 
-# timing of a saved stage
+PLATFORM_RC_TCL := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+PLATFORM_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# timing of a saved stage; the second argument is placed (default), clocked
+# or routed
 define report_timing
-	cd $(RESULTS_DIR) && env STAGE_DB=$(1).odb TIMING_SDC=$(ROOT)/$(FUNC_SDC) \
+	cd $(RESULTS_DIR) && env STAGE_DB=$(1).odb TIMING_SDC=$(ROOT)/$(FUNC_SDC) STAGE_KIND=$(if $(2),$(2),placed) \
 	  SLOW_LIBS="$(KIT_SLOW_LIB) $(SRAM_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIB) $(SRAM_FAST_LIBS)" REPORT=$(REPORTS_DIR)/$(1)_timing.rpt \
-	  RC_TCL=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  RC_TCL=$(PLATFORM_RC_TCL) RCX_RULES=$(PLATFORM_RCX_RULES) \
 	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/common/report_timing.tcl > $(LOG_DIR)/$(1)_timing.log 2>&1
+endef
+
+# Timing view of one corner (name, libraries) from a saved stage, each in a
+# session of its own. The first call also writes the abstract LEF.
+define write_view
+	cd $(RESULTS_DIR) && env STAGE_DB=$(VIEW_STAGE).odb VIEW_SDC=$(ROOT)/$(VIEW_SDC) DESIGN=$(DESIGN) \
+	  VIEW_NAME=$(DESIGN)_$(1) VIEW_LIBS="$(2)" VIEW_LIB=$(VIEWS_DIR)/$(DESIGN)_$(1).lib \
+	  $(if $(3),VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef) RC_TCL=$(PLATFORM_RC_TCL) \
+	  $(if $(filter 6_final,$(VIEW_STAGE)),RCX_RULES=$(PLATFORM_RCX_RULES)) \
+	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/common/write_views.tcl > $(LOG_DIR)/views_$(1).log 2>&1
 endef
 
 # Pictures come from openroad, which reads the DEF. The platform's technology
@@ -60,4 +84,32 @@ define save_image
 	cd $(RESULTS_DIR) && env QT_QPA_PLATFORM=offscreen STAGE_DEF=$(1).def IMAGE=$(2) \
 	  LEFS="$(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef $(SRAM_LEFS)" \
 	  $(OPENROAD) -no_splash -exit $(ROOT)/flow/common/save_image.tcl > $(LOG_DIR)/$(1)_image.log 2>&1
+endef
+
+# Equivalence of the level's latest saved stage with its RTL. eqcheck refuses
+# a path through a symbolic link (build/ may be one) and inputs in its working
+# folder, so it runs in the resolved folder with its inputs in in/. With more
+# than one clock it needs the control rule off, which leaves glitches and
+# crossings to the crossing check of sign-off.
+EQCHECK ?= eqcheck
+EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_LIBS = $(KIT_SLOW_LIB) $(SRAM_SLOW_LIBS)
+EQUIV_STAGES := 3_place.odb 3_6_place_repair_timing.odb 4_cts.odb 5_route.odb 6_final.odb
+EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
+SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' $(FLOW_CONFIG))
+comma := ,
+quoted_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
+
+define run_equivalence
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(NUM_CORES) \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cd $(RESULTS_DIR) && env STAGE_DBS="$(EQUIV_STAGES)" NETLIST=$(EQUIV_DIR)/in/netlist.v SCAN_CHAINS=$(SCAN_CHAINS) \
+	  $(LAYPNR) -no_splash -exit $(ROOT)/flow/common/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(call quoted_list,$(realpath $(EQUIV_LIBS)))|" \
+	  -e "s|@CLOCKS@|$(call quoted_list,$(EQUIV_CLOCKS))|" -e "s|@CONTROL_RULE@|$(if $(word 2,$(EQUIV_CLOCKS)),off,on)|" \
+	  -e "s|@THREADS@|$(NUM_CORES)|" $(ROOT)/tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
+	cd -P $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 1 eqcheck.out; exit $$status
 endef
