@@ -12,7 +12,7 @@ RESULTS_DIR := $(BUILD_DIR)/results/ihp-sg13g2/$(DESIGN)/base
 LOG_DIR := $(BUILD_DIR)/logs/ihp-sg13g2/$(DESIGN)/base
 REPORTS_DIR := $(BUILD_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
 
-DESIGN_JSON := designs/$(DESIGN).json
+DESIGN_JSON := $(firstword $(wildcard designs/$(DESIGN).json) design.json)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
@@ -23,18 +23,28 @@ include tools/flow.mk
 -include tools/$(DESIGN).mk
 
 # stage inputs
-SYNTH_INPUTS := $(DESIGN_JSON) $(FLOW_CONFIG) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
-FLOORPLAN_INPUTS := tools/flow.mk $(FLOW_CONFIG) $(FUNC_SDC) $(sort $(wildcard flow/common/*.tcl)) \
+SYNTH_INPUTS := $(DESIGN_JSON) $(FLOW_CONFIG) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk $(LEVEL_VIEWS)
+FLOORPLAN_INPUTS := tools/flow.mk $(FLOW_CONFIG) $(FUNC_SDC) $(LEVEL_VIEWS) $(sort $(wildcard flow/common/*.tcl)) \
   $(sort $(wildcard flow/$(DESIGN)/floorplan*.tcl flow/$(DESIGN)/macro*.tcl flow/$(DESIGN)/pdn*.tcl))
 PLACE_INPUTS := $(sort $(wildcard flow/$(DESIGN)/pins*.tcl flow/$(DESIGN)/place*.tcl))
+CTS_INPUTS := $(sort $(wildcard flow/$(DESIGN)/cts*.tcl))
+ROUTE_INPUTS := $(sort $(wildcard flow/$(DESIGN)/route*.tcl tools/route*.tcl))
+VIEW_SDC := constraints/$(DESIGN)_views.sdc
+VIEWS_INPUTS := $(VIEW_SDC) flow/common/write_views.tcl
+VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: all synth floorplan place image clean FORCE
+.PHONY: all synth floorplan place cts route finish views image final_image clean FORCE
 all: place image
 
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/floorplan.done
 place: $(STAMP_DIR)/place.done
+cts: $(STAMP_DIR)/cts.done
+route: $(STAMP_DIR)/route.done
+finish: $(STAMP_DIR)/finish.done
+views: $(STAMP_DIR)/views.done
 image: $(RESULTS_DIR)/3_place.png
+final_image: $(RESULTS_DIR)/6_final.png
 
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on a change of content and never on a new date alone.
@@ -52,6 +62,18 @@ $(STAMP_DIR)/floorplan.hash: $(STAMP_DIR)/synth.done FORCE
 
 $(STAMP_DIR)/place.hash: $(STAMP_DIR)/floorplan.done FORCE
 	$(call update_hash,$(STAMP_DIR)/floorplan.hash $(PLACE_INPUTS))
+
+$(STAMP_DIR)/cts.hash: $(STAMP_DIR)/place.done FORCE
+	$(call update_hash,$(STAMP_DIR)/place.hash $(CTS_INPUTS))
+
+$(STAMP_DIR)/route.hash: $(STAMP_DIR)/cts.done FORCE
+	$(call update_hash,$(STAMP_DIR)/cts.hash $(ROUTE_INPUTS))
+
+$(STAMP_DIR)/finish.hash: $(STAMP_DIR)/route.done FORCE
+	$(call update_hash,$(STAMP_DIR)/route.hash)
+
+$(STAMP_DIR)/views.hash: $(STAMP_DIR)/finish.done FORCE
+	$(call update_hash,$(STAMP_DIR)/finish.hash $(VIEWS_INPUTS))
 
 # synthesis
 $(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.hash
@@ -79,8 +101,55 @@ $(STAMP_DIR)/place.done: $(STAMP_DIR)/place.hash
 	$(call report_timing,3_6_place_repair_timing)
 	touch $@
 
+# clock tree, then timing repair against the propagated clock
+$(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash
+	rm -f $(RESULTS_DIR)/4_* $(LOG_DIR)/4_* $(REPORTS_DIR)/4_*
+	$(call run_layout,do-cts,4_cts_make)
+	$(call write_def,4_cts)
+	$(call report_timing,4_cts,clocked)
+	touch $@
+
+# global route with repair and antenna diodes, detailed route, filler cells
+$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
+	rm -f $(RESULTS_DIR)/5_* $(LOG_DIR)/5_* $(REPORTS_DIR)/5_*
+	$(call run_layout,do-route,5_route_make)
+	$(call write_def,5_route)
+	$(call report_timing,5_route,routed)
+	touch $@
+
+# final database, DEF, netlist and the GDS merged with the SRAMs'
+$(STAMP_DIR)/finish.done: $(STAMP_DIR)/finish.hash
+	rm -f $(RESULTS_DIR)/6_* $(LOG_DIR)/6_* $(REPORTS_DIR)/6_*
+	$(call run_layout,do-finish do-gds,6_finish_make)
+	$(call report_timing,6_final,routed)
+	touch $@
+
+# Views for the top: abstract LEF, one Liberty file a corner, and the GDS.
+VIEW_STAGE := 6_final
+$(STAMP_DIR)/views.done: $(STAMP_DIR)/views.hash
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	$(call write_view,slow,$(KIT_SLOW_LIB) $(SRAM_SLOW_LIBS),lef)
+	$(call write_view,typ,$(KIT_TYP_LIB) $(SRAM_TYP_LIBS))
+	$(call write_view,fast,$(KIT_FAST_LIB) $(SRAM_FAST_LIBS))
+	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	touch $@
+
 $(RESULTS_DIR)/3_place.png: $(STAMP_DIR)/place.done
 	$(call save_image,3_6_place_repair_timing,$@)
+
+$(RESULTS_DIR)/6_final.png: $(STAMP_DIR)/finish.done
+	$(call save_image,6_final,$@)
+
+# Equivalence of the latest saved stage with the RTL, run on every call. The
+# reference is read from the RTL at this point, so the check stops when the
+# synthesis inputs have changed since the netlist was made, rather than
+# report a false difference.
+.PHONY: equiv
+equiv: $(STAMP_DIR)/place.done
+	@cat $(SYNTH_INPUTS) | sha256sum | cmp -s - $(STAMP_DIR)/synth.hash || \
+	  { echo "synthesis inputs changed since the last synthesis, run make again"; exit 1; }
+	$(run_equivalence)
 
 clean:
 	rm -rf $(BUILD_DIR)

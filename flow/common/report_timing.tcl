@@ -8,9 +8,26 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(STAGE_DB)
+
+# Behind the tree the port delays follow the clock arrival, and routed
+# stages are timed on extracted wires.
+set stage_kind $::env(STAGE_KIND)
+if {$stage_kind ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(TIMING_SDC)
 source $::env(RC_TCL)
-estimate_parasitics -placement
+if {$stage_kind ne "placed"} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage_kind eq "routed"} {
+  set spef [file rootname $::env(REPORT)].spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORT)
 report_wns -digits 3 > $report
@@ -24,5 +41,8 @@ close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $report
+if {$stage_kind ne "placed"} {
+  report_clock_skew -digits 3 >> $report
+}
 report_design_area >> $report
 check_placement

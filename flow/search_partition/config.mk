@@ -59,8 +59,14 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # repair
+# Sign-off reads the slow corner with 12% more wire capacitance than the
+# extraction rules give, so the electrical repairs keep 15% in hand.
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0.0
+# The longest wires lose up to 0.25 ns to the 12% at sign-off, so the
+# repairs from the clock tree on keep a setup margin.
+export SETUP_SLACK_MARGIN = 0.15
 # hold into the SRAM pins at the fast corner needs this margin
 export HOLD_SLACK_MARGIN = 0.1
 # The flow drops HOLD_SLACK_MARGIN before the placement stages, so the repair
@@ -68,3 +74,19 @@ export HOLD_SLACK_MARGIN = 0.1
 export PLACE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export POST_RESIZE_TCL = $(HOOKS)/place_resize.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HOOKS)/place_repair.tcl
+
+# clock tree
+# Liberty's fanout limit of 8 holds on the clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_diodes.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Timing and limits are mended once more on extracted wires after detailed
+# routing, by a hook of the router's own. The platform's RCX_RULES can't be
+# overridden here, so the rules that sign-off reads are passed on by name.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
+export EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
