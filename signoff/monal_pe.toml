@@ -35,9 +35,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # the hardened search partition, from its own run
 [[macro]]
 name = "search_partition"
-lef = "build/search_partition/results/ihp-sg13g2/search_partition/base/search_partition.lef"
-gds = "build/search_partition/results/ihp-sg13g2/search_partition/base/6_final.gds"
-lib = { slow = "build/search_partition/results/ihp-sg13g2/search_partition/base/search_partition_slow.lib", fast = "build/search_partition/results/ihp-sg13g2/search_partition/base/search_partition_fast.lib", typical = "build/search_partition/results/ihp-sg13g2/search_partition/base/search_partition_typ.lib" }
+lef = "build/search_partition/views/search_partition.lef"
+gds = "build/search_partition/views/search_partition.gds"
+lib = { slow = "build/search_partition/views/search_partition_slow.lib", fast = "build/search_partition/views/search_partition_fast.lib", typical = "build/search_partition/views/search_partition_typ.lib" }
 
 # scan chains of the top are stitched in layout
 [[inserted]]

@@ -15,6 +15,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/monal_pe_func.sdc
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef) $(PARTITION_LEF)
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) $(PARTITION_SLOW_LIB)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds) $(PARTITION_GDS)
 export SKIP_REPORT_METRICS = 1
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
@@ -69,6 +70,33 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # repair
+# Sign-off reads the slow corner with more wire capacitance than the
+# router's extraction, so the repairs keep margins in hand. Without them a
+# routed run missed setup by 0.14 ns and the capacitance limit on three
+# buffers. Routed setup read 0.1 to 0.4 ns worse at sign-off than in the
+# flow, hence the wide setup margin.
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0.3
 export TNS_END_PERCENT = 100
 # hold into the SRAM pins needs this margin at the fast corner
 export HOLD_SLACK_MARGIN = 0.1
+
+# corners for repair: setup at the slow one, hold at the fast one
+export CORNERS = slow fast
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) $(PARTITION_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib) $(PARTITION_FAST_LIB)
+
+# clock tree
+# Liberty's fanout limit of 8 holds on the clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/monal_pe_shift.sdc
+export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_prepare.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
+export EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
