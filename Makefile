@@ -34,7 +34,9 @@ VIEWS_INPUTS := $(VIEW_SDC) flow/common/write_views.tcl
 VIEWS_DIR := $(BUILD_DIR)/views
 
 .PHONY: all synth floorplan place cts route finish views image final_image clean FORCE
-all: place image
+all:
+	$(MAKE) DESIGN=search_partition finish views final_image
+	$(MAKE) DESIGN=monal_pe finish image final_image
 
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/floorplan.done
@@ -153,3 +155,5 @@ equiv: $(STAMP_DIR)/place.done
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include scripts/ci.mk

@@ -1,0 +1,43 @@
+# Checks of every landing, run by .ci/run as 'make ci'. Each sign-off run has
+# a folder of its own under build/ci, since a run empties its folder first.
+
+CI_DIR := build/ci
+KIT_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOORPLAN_LEFS := --lef $(KIT_LEF_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  --lef $(KIT_LEF_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  --lef $(KIT_LEF_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  --lef $(KIT_LEF_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  --lef build/search_partition/views/search_partition.lef
+LEVEL_BASE = build/$(1)/results/ihp-sg13g2/$(1)/base
+LEVEL_REPORTS = build/$(1)/reports/ihp-sg13g2/$(1)/base
+
+.PHONY: ci ci-function ci-search_partition ci-monal_pe
+ci: ci-function ci-search_partition ci-monal_pe
+
+# function: design, bench, coverage and mutants on the RTL
+ci-function:
+	signoff run signoff/monal_pe.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_DIR)/monal_pe_function
+	signoff run signoff/search_partition.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/search_partition_function
+
+# each level at full size through routing, its equivalence with the RTL, the
+# floorplan and scan targets, its constraints on the placed layout, and the
+# routed layout's legality, supplies and nets
+ci-search_partition ci-monal_pe: ci-%:
+	$(MAKE) DESIGN=$* finish $(if $(filter search_partition,$*),views)
+	$(MAKE) DESIGN=$* equiv
+	python3 scripts/check_floorplan.py --level $* --def $(call LEVEL_BASE,$*)/3_place.def \
+	  $(FLOORPLAN_LEFS) --config flow/$*/config.mk --scan
+	python3 scripts/check_slack.py --level $* --report $(call LEVEL_REPORTS,$*)/6_final_timing.rpt
+	signoff run signoff/$*.toml --early $(call LEVEL_BASE,$*)/3_place.def -j $(NUM_CORES) --out $(CI_DIR)/$*_early
+	signoff run signoff/$*.toml --only placement,macros,grid,routing,antenna -j $(NUM_CORES) --out $(CI_DIR)/$*_layout
+
+ci-monal_pe: ci-search_partition
+
+# Whole sign-off of every level, partition first, from a clean checkout.
+# It runs outside CI; its failures are the next work.
+.PHONY: signoff
+signoff:
+	$(MAKE) DESIGN=search_partition finish views
+	$(MAKE) DESIGN=monal_pe finish
+	signoff run signoff/search_partition.toml -j $(NUM_CORES) --out build/signoff/search_partition
+	signoff run signoff/monal_pe.toml -j $(NUM_CORES) --out build/signoff/monal_pe
