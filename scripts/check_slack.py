@@ -25,25 +25,41 @@ def pending_keys(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report", help="the flow's report of one stage, all modes in one session")
+    parser.add_argument("--mode-report", action="append", default=[],
+                        help="a report of one mode and corner, first line 'MODE CORNER setup S tns T hold H hold_tns T'")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    text = open(args.report).read()
     listed = pending_keys(args.pending)
+    key = f"flow_slack_{args.level}"
     failures = []
-    for kind, corner, label in FIELDS:
-        match = re.search(rf"^{label}\s+(-?\d+(?:\.\d+)?)\s*$", text, re.M)
+    slacks = []
+    if args.report:
+        text = open(args.report).read()
+        for kind, corner, label in FIELDS:
+            match = re.search(rf"^{label}\s+(-?\d+(?:\.\d+)?)\s*$", text, re.M)
+            if not match:
+                failures.append(f"{kind} at {corner}: no '{label}' line in {args.report}")
+                continue
+            slacks.append((f"{kind} {corner}", float(match.group(1))))
+    for path in args.mode_report:
+        first = open(path).readline()
+        match = re.match(r"^(\S+) (\S+) setup (-?[\d.]+) tns (-?[\d.]+) hold (-?[\d.]+) hold_tns (-?[\d.]+)\s*$", first)
         if not match:
-            failures.append(f"{kind} at {corner}: no '{label}' line in {args.report}")
+            failures.append(f"{path}: first line not understood: {first.strip()}")
             continue
-        slack = float(match.group(1))
-        print(f"{kind} {corner} {slack:+.3f} ns")
-        key = f"flow_slack_{args.level}"
+        mode, corner = match.group(1), match.group(2)
+        slacks.append((f"setup {mode} {corner}", float(match.group(3))))
+        slacks.append((f"hold {mode} {corner}", float(match.group(5))))
+    if not args.report and not args.mode_report:
+        failures.append("no report given")
+    for name, slack in slacks:
+        print(f"{name} {slack:+.3f} ns")
         if slack < 0 and key not in listed:
-            failures.append(f"{kind} at {corner}: {slack:+.3f} ns, and signoff/pending has no {key} row")
+            failures.append(f"{name}: {slack:+.3f} ns, and signoff/pending has no {key} row")
         elif slack < 0:
-            print(f"listed: {kind} at {corner} {slack:+.3f} ns ({key})")
+            print(f"listed: {name} {slack:+.3f} ns ({key})")
     for failure in failures:
         print(f"FAIL: {failure}")
     print(f"SLACK CHECK {'FAIL' if failures else 'PASS'} {args.level}")

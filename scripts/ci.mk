@@ -11,6 +11,12 @@ FLOORPLAN_LEFS := --lef $(KIT_LEF_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 LEVEL_BASE = build/$(1)/results/ihp-sg13g2/$(1)/base
 LEVEL_REPORTS = build/$(1)/reports/ihp-sg13g2/$(1)/base
 
+# The partition has one functional mode in its report; the top's modes are
+# timed one session a mode and corner, because test_mode selects its resets.
+SLACK_REPORTS_search_partition := --report $(call LEVEL_REPORTS,search_partition)/6_final_timing.rpt
+SLACK_REPORTS_monal_pe := $(foreach mode,func srch_off shift,$(foreach corner,slow fast, \
+  --mode-report $(call LEVEL_REPORTS,monal_pe)/6_final_$(mode)_$(corner).rpt))
+
 .PHONY: ci ci-function ci-search_partition ci-monal_pe
 ci: ci-function ci-search_partition ci-monal_pe
 
@@ -27,7 +33,8 @@ ci-search_partition ci-monal_pe: ci-%:
 	$(MAKE) DESIGN=$* equiv
 	python3 scripts/check_floorplan.py --level $* --def $(call LEVEL_BASE,$*)/3_place.def \
 	  $(FLOORPLAN_LEFS) --config flow/$*/config.mk --scan
-	python3 scripts/check_slack.py --level $* --report $(call LEVEL_REPORTS,$*)/6_final_timing.rpt
+	$(if $(filter monal_pe,$*),$(MAKE) DESIGN=$* modes)
+	python3 scripts/check_slack.py --level $* $(SLACK_REPORTS_$*)
 	signoff run signoff/$*.toml --early $(call LEVEL_BASE,$*)/3_place.def -j $(NUM_CORES) --out $(CI_DIR)/$*_early
 	signoff run signoff/$*.toml --only placement,macros,grid,routing,antenna -j $(NUM_CORES) --out $(CI_DIR)/$*_layout
 

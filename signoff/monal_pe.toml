@@ -46,6 +46,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's eight chains are swapped and stitched after the floorplan"
 
-# power comes in at the taps of the tap map, on the ring's TopMetal2 sides
+# power on the peak window of the workload: the refine's compute phase while
+# all four partitions search
 [power]
 mode = "func"
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

@@ -53,3 +53,10 @@ reason = "the scan flops are swapped and stitched into four chains in layout; th
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no clock gate, reset bypass or clamp for test_mode to drive; the port stays for the top's scan interface"
+
+# power on the peak window of the top's workload, as in the top's own run
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

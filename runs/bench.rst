@@ -1,0 +1,69 @@
+Testbench in the sign-off simulator
+===================================
+
+The bench first ran only in the four-state simulator, where ten of its
+twelve runs passed once the sorter and reset faults were fixed. The sign-off
+command runs it in Verilator, and there three problems showed in turn.
+
+Build time
+  Verilator copies every task that waits on time into each place that calls
+  it. The test sequences became one coroutine of 97,556 lines, and the first
+  build took 26 minutes (a 756 MB C++ file in its earliest form). With the
+  sequences as class methods the build takes about 2.5 minutes.
+
+Sampling of the register port
+  The forwarded clock ``axil_aclk`` comes from a clock gate. Verilator woke
+  the bench on its rising edge after the design's flops on that clock had
+  updated, so the bench saw responses a cycle early or not at all, and every
+  run stopped at its first register write ("AXI4-Lite write to 0x020 got no
+  response"). The manager now samples each handshake at the falling edge
+  before the rising edge that takes it. Each delayed nonblocking assignment
+  in a task also ran as a wait of its own there, which shifted the manager
+  past a falling edge and made it write twice; it now waits once and then
+  assigns.
+
+A reset between sample and edge
+  With the early sample, an rst_n that dropped the ready signals between the
+  sample and the edge made the manager drop valid on a transfer that never
+  happened (reset_all, rst_n 2 and 3 cycles into an access). Such a sample
+  is now withdrawn. This was a protocol fault of the bench; the four-state
+  simulator showed it too.
+
+.. list-table:: Sign-off bench check, ``--only design,bench``
+   :header-rows: 1
+
+   * - Run folder
+     - Runs passed
+     - First failure
+   * - top_bench1
+     - 0 of 12
+     - AXI4-Lite write to 0x020 got no response
+   * - top_bench2
+     - 0 of 12
+     - AXI4-Lite write response without a request
+   * - top_bench3
+     - 7 of 12
+     - east outputs changed while axil_aclk was low (check sampled at the
+       edge)
+   * - top_bench4
+     - 11 of 12
+     - reset_all: AXI4-Lite write to 0x020 got no response
+   * - resetall_fix, top_function1
+     - 12 of 12
+     - none
+
+The twelve runs take 77 to 93 s together in Verilator, over the 40 s that
+the sign-off command advises, which slows the mutant check (17 minutes) and
+will slow gate-level simulation. The workload run, with its full frame at
+the 40 ns pixel clock, is most of it. ``FIGURE search_cycles`` is 2,103
+cycles (goal at most 2,150); the design's own SEARCH_CYCLES register reads
+2,094.
+
+Excerpt of ``top_function1``::
+
+    PASS  design       14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught
+    figures: bench_search_cycles=2103 bench_peak_start_ns=1.3573e+07 bench_peak_end_ns=1.3601e+07

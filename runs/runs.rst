@@ -1,0 +1,112 @@
+Runs
+====
+
+One line for each run that decided something. Timing is the worst slack in
+ns: setup at the slow corner and hold at the fast one, 5% derates, 240 ps
+and 50 ps uncertainty. "Flow" figures are the layout tool's own reports;
+"sign-off" figures come from the sign-off command with its own extraction.
+Overflow is the global router's, in tracks. Records: first_synthesis.rst,
+placement.rst, partition_route.rst, top_route.rst, bench.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - first synthesis
+     - search_partition
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 736,254 um2 cells and macros
+   * - first synthesis
+     - monal_pe
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 39,532 cells
+   * - partition placement (flow)
+     - search_partition
+     - placement
+     - +0.148
+     - 0
+     - +0.097
+     - n/a
+     - n/a
+     - die 1,514.40 x 861.84 um
+   * - top placement, stand-in views (flow)
+     - monal_pe
+     - placement
+     - +0.183
+     - 0
+     - +0.015
+     - n/a
+     - n/a
+     - die 3,401.76 x 2,268.00 um
+   * - top placement, partition views (flow)
+     - monal_pe
+     - placement
+     - +0.140
+     - 0
+     - +0.005
+     - n/a
+     - n/a
+     - same die
+   * - part_timing (sign-off)
+     - search_partition
+     - GDS
+     - -0.287
+     - not recorded
+     - +0.061
+     - not recorded
+     - 0
+     - same die
+   * - part_timing7, part_layout4, part_decks (sign-off)
+     - search_partition
+     - GDS
+     - +0.702
+     - 0
+     - +0.083
+     - 500 at global route
+     - 0 (router), DRC and LVS pass
+     - 65.2% utilisation
+   * - part_power2 (sign-off)
+     - search_partition
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power 32.1 mW, IR within 0.6%
+   * - top_timing (sign-off)
+     - monal_pe
+     - GDS
+     - -0.144
+     - not recorded
+     - +0.071
+     - not recorded
+     - 0 (router)
+     - same die
+   * - top_timing5 (sign-off)
+     - monal_pe
+     - GDS
+     - -0.040
+     - -0.055
+     - +0.053
+     - 37,679 over derated capacity
+     - 0 (router)
+     - same die
