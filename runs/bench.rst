@@ -67,3 +67,40 @@ Excerpt of ``top_function1``::
     FAIL  mutants      1 of 2 items passed
             fail all: 80 % (at least 85), 24 of 30 caught
     figures: bench_search_cycles=2103 bench_peak_start_ns=1.3573e+07 bench_peak_end_ns=1.3601e+07
+
+Mutants
+-------
+
+The mutant check (``--only mutants``, about 14 to 17 minutes at 6 threads)
+caught 24 of 30 over all modules in top_function1 and 25 of 30 in
+mutants_tb_final, after a search in refine_overlap that puts partition 3's
+best translation in lanes 24 and 25; the bar is 26. The control draw passes
+at 15 of 20. The five survivors of the all-modules draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test through the pins catches it yet
+   * - monal_clamp.sv:11, the clamp of partition 0's bist_done passing while
+       clamped
+     - It opens only a fail bit that the top masks while the partitions are
+       off; a difference needs a failing bank, so a faulty memory.
+   * - img_crop.sv:83, the end-of-word condition of the crop stuck at 1
+     - The extra writes hit the same address and the full word overwrites
+       them at columns 63 and 127; only a frame aborted mid-row shows it, and
+       the specification leaves u_sil undefined after an abort.
+   * - monal_pe.sv:272, the divider's reset input stuck
+     - The divider toggles from any state in a two-state run; only a
+       four-state or gate-level run would show the unknown.
+   * - monal_bist.sv:111, partition 0 bank 0 BIST enable in the wrong state
+     - A good memory passes either way; only the bank's contents change, and
+       BIST clears map_valid, so they are never read again.
+   * - top_bist_ctrl.sv:78, partition 1 bank 1 fail bit stuck at 0
+     - Only a faulty memory would set the bit.
+
+The control survivors (a skid register without reset in the through bus, the
+AXI4-Lite hold flag, the fetch queue count, the refine's work count and a
+step of the power sequencer) are not yet answered; a core reset while the
+through bus is held back with its skid register full is the likely test for
+the first. The bench's twelve runs now take 67 s together.
