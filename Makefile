@@ -36,7 +36,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 .PHONY: all synth floorplan place cts route finish views image final_image clean FORCE
 all:
 	$(MAKE) DESIGN=search_partition finish views final_image
-	$(MAKE) DESIGN=monal_pe finish image final_image
+	$(MAKE) DESIGN=monal_pe finish views image final_image
 
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/floorplan.done
@@ -155,5 +155,35 @@ equiv: $(STAMP_DIR)/place.done
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Pin and tap maps of both levels, generated into doc/maps from the final
+# layouts and committed.
+LEVELS := search_partition monal_pe
+level_results = build/$(1)/results/ihp-sg13g2/$(1)/base
+.PHONY: maps handoff
+maps:
+	$(MAKE) DESIGN=search_partition finish
+	$(MAKE) DESIGN=monal_pe finish
+	mkdir -p doc/maps
+	$(foreach level,$(LEVELS),python3 scripts/write_maps.py --def $(call level_results,$(level))/6_final.def \
+	  --level $(level) --pins doc/maps/$(level)_pins.rst --taps doc/maps/$(level)_taps.rst &&) true
+
+# Hand-off to chip integration: GDS, abstract, timing models, netlists,
+# parasitics, constraints, power intent and the maps, for the top and the
+# partition that it holds.
+HANDOFF_DIR := build/handoff
+handoff: maps
+	$(MAKE) DESIGN=search_partition views
+	$(MAKE) DESIGN=monal_pe views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc upf maps)
+	$(foreach level,$(LEVELS),cp $(call level_results,$(level))/6_final.gds $(HANDOFF_DIR)/gds/$(level).gds && \
+	  cp build/$(level)/views/$(level).lef $(HANDOFF_DIR)/lef/ && cp build/$(level)/views/$(level)_*.lib $(HANDOFF_DIR)/lib/ && \
+	  cp $(call level_results,$(level))/6_final.v $(HANDOFF_DIR)/netlist/$(level).v && \
+	  cp $(call level_results,$(level))/6_final.spef $(HANDOFF_DIR)/spef/$(level).spef &&) true
+	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	cp constraints/monal_pe.upf $(HANDOFF_DIR)/upf/
+	cp doc/maps/*.rst $(HANDOFF_DIR)/maps/
+	@ls -R $(HANDOFF_DIR)
 
 include scripts/ci.mk
