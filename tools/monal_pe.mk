@@ -12,12 +12,14 @@ PARTITION_RESULTS ?= $(ROOT)/build/search_partition/views
 PARTITION_LEF ?= $(PARTITION_RESULTS)/search_partition.lef
 PARTITION_SLOW_LIB ?= $(PARTITION_RESULTS)/search_partition_slow.lib
 PARTITION_FAST_LIB ?= $(PARTITION_RESULTS)/search_partition_fast.lib
+PARTITION_TYP_LIB ?= $(PARTITION_RESULTS)/search_partition_typ.lib
 
 # The macro lists feed synthesis, layout, timing and pictures alike, so the
 # partition joins them behind the SRAMs.
 SRAM_LEFS += $(PARTITION_LEF)
 SRAM_SLOW_LIBS += $(PARTITION_SLOW_LIB)
 SRAM_FAST_LIBS += $(PARTITION_FAST_LIB)
+SRAM_TYP_LIBS += $(PARTITION_TYP_LIB)
 export PARTITION_LEF PARTITION_SLOW_LIB PARTITION_FAST_LIB
 
 # a new partition view reruns the top from synthesis
