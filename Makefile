@@ -29,11 +29,13 @@ FLOORPLAN_INPUTS := tools/flow.mk $(FLOW_CONFIG) $(FUNC_SDC) $(LEVEL_VIEWS) $(so
 PLACE_INPUTS := $(sort $(wildcard flow/$(DESIGN)/pins*.tcl flow/$(DESIGN)/place*.tcl))
 CTS_INPUTS := $(sort $(wildcard flow/$(DESIGN)/cts*.tcl))
 ROUTE_INPUTS := $(sort $(wildcard flow/$(DESIGN)/route*.tcl tools/route*.tcl))
+ECO_INPUTS := $(sort $(wildcard flow/$(DESIGN)/eco*.tcl))
+FINISH_AFTER := $(if $(ECO_INPUTS),eco,route)
 VIEW_SDC := constraints/$(DESIGN)_views.sdc
 VIEWS_INPUTS := $(VIEW_SDC) flow/common/write_views.tcl
 VIEWS_DIR := $(BUILD_DIR)/views
 
-.PHONY: all synth floorplan place cts route finish views image final_image clean FORCE
+.PHONY: all synth floorplan place cts route eco finish views image final_image clean FORCE
 all:
 	$(MAKE) DESIGN=search_partition finish views final_image
 	$(MAKE) DESIGN=monal_pe finish views image final_image
@@ -43,6 +45,7 @@ floorplan: $(STAMP_DIR)/floorplan.done
 place: $(STAMP_DIR)/place.done
 cts: $(STAMP_DIR)/cts.done
 route: $(STAMP_DIR)/route.done
+eco: $(STAMP_DIR)/eco.done
 finish: $(STAMP_DIR)/finish.done
 views: $(STAMP_DIR)/views.done
 image: $(RESULTS_DIR)/3_place.png
@@ -71,8 +74,11 @@ $(STAMP_DIR)/cts.hash: $(STAMP_DIR)/place.done FORCE
 $(STAMP_DIR)/route.hash: $(STAMP_DIR)/cts.done FORCE
 	$(call update_hash,$(STAMP_DIR)/cts.hash $(ROUTE_INPUTS))
 
-$(STAMP_DIR)/finish.hash: $(STAMP_DIR)/route.done FORCE
-	$(call update_hash,$(STAMP_DIR)/route.hash)
+$(STAMP_DIR)/eco.hash: $(STAMP_DIR)/route.done FORCE
+	$(call update_hash,$(STAMP_DIR)/route.hash $(ECO_INPUTS))
+
+$(STAMP_DIR)/finish.hash: $(STAMP_DIR)/$(FINISH_AFTER).done FORCE
+	$(call update_hash,$(STAMP_DIR)/$(FINISH_AFTER).hash)
 
 $(STAMP_DIR)/views.hash: $(STAMP_DIR)/finish.done FORCE
 	$(call update_hash,$(STAMP_DIR)/finish.hash $(VIEWS_INPUTS))
@@ -117,6 +123,18 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
 	$(call run_layout,do-route,5_route_make)
 	$(call write_def,5_route)
 	$(call report_timing,5_route,routed)
+	touch $@
+
+# ECO on the routed database, for a level that has one. The routed
+# database is kept as 5_3_routed.odb, and the ECO's result becomes the
+# 5_route.odb that the finish stage reads.
+$(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash
+	test -f $(RESULTS_DIR)/5_3_routed.odb || cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_3_routed.odb
+	rm -f $(RESULTS_DIR)/5_4_eco* $(LOG_DIR)/5_4_eco*
+	$(call run_eco,5_3_routed.odb,5_4_eco.odb)
+	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
+	$(call write_def,5_route)
+	$(call report_timing,5_4_eco,routed)
 	touch $@
 
 # final database, DEF, netlist and the GDS merged with the SRAMs'
@@ -168,6 +186,19 @@ maps:
 	$(foreach level,$(LEVELS),python3 scripts/write_maps.py --def $(call level_results,$(level))/6_final.def \
 	  --level $(level) --pins doc/maps/$(level)_pins.rst --taps doc/maps/$(level)_taps.rst &&) true
 
+# Feed points of the static drop for sign-off, generated into
+# signoff/LEVEL_sources.toml from the final layouts and committed: the top's
+# taps, and the crossings of its combs with the partition's pins.
+.PHONY: sources
+sources:
+	$(MAKE) DESIGN=search_partition finish
+	$(MAKE) DESIGN=monal_pe finish
+	python3 scripts/power_sources.py --level monal_pe --top-def $(call level_results,monal_pe)/6_final.def \
+	  --out signoff/monal_pe_sources.toml
+	python3 scripts/power_sources.py --level search_partition --top-def $(call level_results,monal_pe)/6_final.def \
+	  --block-def $(call level_results,search_partition)/6_final.def --instance u_part0 \
+	  --out signoff/search_partition_sources.toml
+
 # Hand-off to chip integration: GDS, abstract, timing models, netlists,
 # parasitics, constraints, power intent and the maps, for the top and the
 # partition that it holds.
@@ -187,3 +218,4 @@ handoff: maps
 	@ls -R $(HANDOFF_DIR)
 
 include scripts/ci.mk
+-include tools/scan_shift.mk

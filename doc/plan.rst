@@ -305,7 +305,11 @@ VDD feeds the top, VDD_SRCH the partitions, and VSS both. Every partition
 output passes a ``monal_clamp`` in the top, an AND gate from the kit placed on
 VDD at the partition's pin edge, and clamps to 0. The UPF names the two
 domains, the clamps as the isolation of PD_SRCH's outputs, and the external
-switch. The power sequencer in the top drives the clamps, the partition clock
+switch (constraints/monal_pe.upf). Nothing but its clamp loads a partition
+output, so no VDD gate has an input that floats while VDD_SRCH is off. The
+layout keeps the clamps and those nets as drawn, places each clamp beside its
+pin, and buffers the 16 clamped scan outputs behind their clamps on the way to
+the ports. The power sequencer in the top drives the clamps, the partition clock
 gates, the partition reset and ``srch_pwr_req``. It talks to the chip's switch
 with a four-phase handshake on ``srch_pwr_req`` and ``srch_pwr_good``.
 
@@ -598,8 +602,11 @@ Chains             Level        Clock            Supply
 8 + 4p to 11 + 4p  partition p  core_clk, gated  VDD_SRCH
 =================  ===========  ===============  ========
 
-That is 8 + 4 x 4 = 24 chains. A partition has about 3,072 scan flops
-(estimate), so 768 in each of its chains and about 31 us per load at 40 ns.
+That is 8 + 4 x 4 = 24 chains. A partition was estimated at 3,072 scan
+flops. The final layout has 4,253 in each partition, in chains of 1,063 and
+1,064, and the top has 1,151 pixel-clock flops in chain 0, 109 AXI4-Lite
+flops in chain 1 and 7,364 core flops in chains 2 to 7 (about 1,227 each). A
+load therefore takes about 1,230 shifts, 49 us at 40 ns.
 The chains are stitched in layout, and the RTL ties ``scan_out`` to 0. The
 clock gates are ``sg13g2_slgcp_1`` behind ``monal_clock_gate``, with the test
 enable on ``scan_en``. The tester holds the reset pins high during shift,

@@ -1,4 +1,4 @@
-include = "signoff/monal_pe.limits.toml"
+include = ["signoff/monal_pe.limits.toml", "signoff/monal_pe_sources.toml"]
 design = "design.json"
 patience = 3
 

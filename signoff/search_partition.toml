@@ -1,4 +1,4 @@
-include = "signoff/search_partition.limits.toml"
+include = ["signoff/search_partition.limits.toml", "signoff/search_partition_sources.toml"]
 design = "designs/search_partition.json"
 
 [files]

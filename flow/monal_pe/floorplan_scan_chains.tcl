@@ -1,4 +1,4 @@
-# Top scan chains: one for the pixel clock, seven for the core clock
+# Top scan chains: one for the pixel clock, one for AXI4-Lite, six for the core clock
 
 source $::env(PROJECT_ROOT)/flow/common/scan.tcl
 
@@ -33,23 +33,32 @@ proc chains_by_location {flops count column_um} {
   return $chains
 }
 
-# The pixel-clock flops form chain 0. The core and AXI4-Lite flops shift on
-# the same edge in test_mode, where the AXI4-Lite gate passes every edge, so
-# they share chains 1 to 7. Clock gates have a scan enable too and are left out.
+# The pixel-clock flops form chain 0 and the AXI4-Lite flops, behind the
+# gate that makes axil_clk, chain 1. The core flops share chains 2 to 7.
+# Clock gates have a scan enable too and are left out.
 proc top_scan_stitch {} {
   set pixel_clock [[[scan_block] findBTerm pix_clk] getNet]
+  set axil_gate [[scan_block] findInst u_axil_gate.u_cell]
+  if {$axil_gate eq "NULL"} {
+    utl::error FLW 907 "clock gate u_axil_gate.u_cell not found"
+  }
+  set axil_clock [[$axil_gate findITerm GCLK] getNet]
   set pixel_flops {}
+  set axil_flops {}
   set core_flops {}
   foreach inst [scan_flops] {
     if {[$inst findITerm SCD] eq "NULL"} continue
-    if {[[$inst findITerm CLK] getNet] eq $pixel_clock} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq $pixel_clock} {
       lappend pixel_flops $inst
+    } elseif {$clock eq $axil_clock} {
+      lappend axil_flops $inst
     } else {
       lappend core_flops $inst
     }
   }
-  set chains [concat [chains_by_location $pixel_flops 1 40] \
-    [chains_by_location $core_flops [expr {$::env(SCAN_CHAINS) - 1}] 40]]
+  set chains [concat [chains_by_location $pixel_flops 1 40] [chains_by_location $axil_flops 1 40] \
+    [chains_by_location $core_flops [expr {$::env(SCAN_CHAINS) - 2}] 40]]
   scan_link $chains scan_in scan_out
-  utl::info FLW 906 "stitched [llength $pixel_flops] pixel-clock and [llength $core_flops] core flops into $::env(SCAN_CHAINS) chains"
+  utl::info FLW 906 "stitched [llength $pixel_flops] pixel-clock, [llength $axil_flops] AXI4-Lite and [llength $core_flops] core flops into $::env(SCAN_CHAINS) chains"
 }

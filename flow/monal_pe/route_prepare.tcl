@@ -19,7 +19,11 @@ proc place_diode {net x y} {
   set inst [odb::dbInst_create $block $diode "partition_diode_$count"]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  # a partition output's net is kept as drawn; the diode joins it all the same
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
   incr count
 }
 

@@ -1,0 +1,93 @@
+# ECO on the routed top: setup and capacitance as sign-off reads them
+
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ECO_INPUT)
+
+# functional mode at the slow corner, with scan held as sign-off holds it
+set ::clock_tree_built 1
+set ::env(SCAN_HELD) 1
+read_sdc $::env(ECO_SDC)
+source $::env(RC_TCL)
+set_propagated_clock [all_clocks]
+
+# Sign-off's slow corner reads every wire capacitance 12% over these
+# extraction rules (its SPEF's C_UNIT is 1.12 PF), which cost the last
+# routed top 0.46 ns on a path of long nets driven by small gates. The ECO
+# times a copy of the extraction with that unit.
+proc read_signoff_parasitics {name} {
+  set spef [file rootname $::env(ECO_OUTPUT)]_$name.spef
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -exact
+  write_spef $spef
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  if {![regsub {\*C_UNIT 1 PF} $text {*C_UNIT 1.12 PF} text]} {
+    utl::error FLW 910 "no C_UNIT line in $spef"
+  }
+  set scaled [open $spef w]
+  puts -nonewline $scaled $text
+  close $scaled
+  read_spef $spef
+}
+
+proc report_eco {stage} {
+  set report [open [file rootname $::env(ECO_OUTPUT)]_$stage.rpt w]
+  puts $report [format "%s setup %.3f tns %.3f" $stage [worst_slack -max] [total_negative_slack -max]]
+  close $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 >> [file rootname $::env(ECO_OUTPUT)]_$stage.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {cap slew} -digits 3 >> [file rootname $::env(ECO_OUTPUT)]_$stage.rpt
+  puts [format "ECO %s: setup %.3f ns" $stage [worst_slack -max]]
+}
+
+read_signoff_parasitics start
+report_eco start
+
+# Repairs only size cells: each driver that breaks its capacitance limit at
+# sign-off's capacitance takes the next drive strength of its kind, and the
+# setup repair resizes along the late paths. The global routes of nets whose
+# pins move are made again, and only those nets are routed anew.
+remove_fillers
+global_route -start_incremental
+
+set report [file rootname $::env(ECO_OUTPUT)]_capacitance.rpt
+report_check_types -max_capacitance -violators -digits 4 > $report
+set source [open $report]
+set block [ord::get_db_block]
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^(\S+)/\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {[$inst isDoNotTouch]} {
+    puts "ECO kept $name, which is not to be touched"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)([0-9]+)$} $master -> kind drive]} {
+    continue
+  }
+  for {set next [expr {$drive * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
+    if {[get_lib_cells -quiet $kind$next] ne ""} {
+      replace_cell [get_cells $name] [get_lib_cells $kind$next]
+      puts "ECO upsized $name from $master to $kind$next"
+      break
+    }
+  }
+}
+close $source
+
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_remap -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+read_signoff_parasitics end
+report_eco end
+write_db $::env(ECO_OUTPUT)
