@@ -223,3 +223,16 @@ Some cases were not worked through in either review. Where each stands now:
 * Hold repair into the SRAM pins, up to about 6,000 cells, is not in the cell
   estimates and is still open. Partition placement and top placement measure
   it against the outline.
+
+Four-state simulation of the final netlist found two more faults, both
+fixed in the RTL:
+
+* The RESULT registers had no reset, so a read before the first refine
+  returned unknown data on ``axil_rdata`` with ``axil_rvalid`` high. They now
+  reset to 0, as "Monal-PE interface", section Registers, states. The X
+  check after reset covers it.
+* A fall of ``srch_pwr_good`` while the partitions were powered left the
+  clamps open for the two synchronizer stages and the sequencer's register,
+  so a collapsing supply reached ``u_fetch`` and ``u_search`` through them.
+  Power-good now closes the clamps directly, ahead of the synchronizer. The
+  power-cycle simulation of the netlist covers it.

@@ -148,7 +148,8 @@ from the block.
      - in
      - async
      - east
-     - VDD_SRCH is up, from the chip's switch.
+     - VDD_SRCH is up, from the chip's switch. Its fall closes the clamps
+       at once, and the sequencer sees it through a two-flop synchronizer.
    * - ``scan_en``, ``test_mode``
      - in
      - core_clk
@@ -159,6 +160,7 @@ from the block.
      - core_clk
      - south
      - Scan chains 0 to 7 of the top and 8 + 4p to 11 + 4p of partition p.
+       scan_out is undefined unless test_mode is high.
 
 The AXI4-Lite port has no ``prot`` signals and no write ordering beyond the
 standard's. Only full-word writes are defined: ``axil_wstrb`` must be 4'hF,
@@ -417,6 +419,8 @@ with OKAY.
      - RO
      - 7:0 wx, 15:8 wy of the refined search.
 
+The RESULT registers read 0 from reset until the first refine ends.
+
 Power states in STATUS 15:13: 0 OFF, 1 WAIT_GOOD (request high, waiting for
 power-good), 2 RESET_HOLD (clock on, reset held 8 cycles), 3 BROADCAST
 (rebroadcast of a valid map), 4 ON, 5 STOPPING (clamped, clock stopped,
@@ -478,7 +482,8 @@ Power
   to rise, holds reset 8 cycles with the clock on, releases reset and the
   clamps, rebroadcasts a valid map and then reports ON (IRQ power_on). If
   srch_pwr_good falls while the partitions are powered (RESET_HOLD,
-  BROADCAST or ON), the sequencer clamps at once, clears POWER.on and goes
+  BROADCAST or ON), the clamps close with it, without waiting for the
+  synchronizer, and the sequencer then clamps, clears POWER.on and goes
   through WAIT_OFF to OFF (IRQ power_off). It stays OFF until software writes
   POWER.on = 1 again, because the chip may have removed the supply on
   purpose. A broadcast cut by the loss is abandoned, and the next

@@ -461,7 +461,10 @@ module monal_pe
   // test mode runs the partitions from the pins
   assign part_clock_enable = clock_run | test_mode;
   assign part_rst_n = test_mode ? rst_n : seq_part_rst_n;
-  assign clamp_pass = seq_clamp_pass | test_mode;
+  // A fall of power-good clamps at once: the synchronizer and the
+  // sequencer take three core cycles, in which a collapsing VDD_SRCH would
+  // reach the core through open clamps.
+  assign clamp_pass = (seq_clamp_pass & srch_pwr_good) | test_mode;
 
   // image pipeline
   assign sil_in_use = search_busy | list_pending | refine_busy;

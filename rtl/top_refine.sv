@@ -376,9 +376,22 @@ module top_refine
     end
   end
 
-  // results of the completed refine
-  always_ff @(posedge clk) begin
-    if ((state == RECORD_END) && ({1'b0, record} == work_count - 4'd1)) begin
+  // results of the completed refine, zero until the first one ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_template <= '0;
+      result_score <= '0;
+      result_tx <= '0;
+      result_ty <= '0;
+      result_mismatch <= '0;
+      result_ex <= '0;
+      result_ey <= '0;
+      result_count <= '0;
+      result_number <= '0;
+      result_wx <= '0;
+      result_wy <= '0;
+      result_best <= '0;
+    end else if ((state == RECORD_END) && ({1'b0, record} == work_count - 4'd1)) begin
       result_template <= work_template;
       result_score <= work_score;
       result_tx <= work_tx;
