@@ -1,0 +1,2 @@
+tb/gate/monal_pe_xmon.sv
+tb/gate/monal_pe_power_x.sv
