@@ -66,13 +66,14 @@ define report_timing
 	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/common/report_timing.tcl > $(LOG_DIR)/$(1)_timing.log 2>&1
 endef
 
-# ECO of a routed level (input and output database), run by laypnr
+# ECO pass of a routed level (script, input and output database, SDC,
+# corner and its wire capacitance factor), run by laypnr
 FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS *= *//p' $(FLOW_CONFIG))
 define run_eco
-	cd $(RESULTS_DIR) && env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SDC=$(ROOT)/$(FUNC_SDC) \
-	  SLOW_LIBS="$(KIT_SLOW_LIB) $(SRAM_SLOW_LIBS)" RC_TCL=$(PLATFORM_RC_TCL) \
-	  EXTRACTION_RULES=$(PLATFORM_RCX_RULES) FILL_CELLS="$(FILL_CELLS)" \
-	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/$(DESIGN)/eco.tcl > $(LOG_DIR)/5_4_eco.log 2>&1
+	cd $(RESULTS_DIR) && env ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SDC=$(ROOT)/$(4) ECO_C_UNIT=$(6) \
+	  SLOW_LIBS="$(KIT_SLOW_LIB) $(SRAM_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIB) $(SRAM_FAST_LIBS)" \
+	  RC_TCL=$(PLATFORM_RC_TCL) EXTRACTION_RULES=$(PLATFORM_RCX_RULES) FILL_CELLS="$(FILL_CELLS)" \
+	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/$(DESIGN)/$(1) > $(LOG_DIR)/$(basename $(3)).log 2>&1
 endef
 
 # Timing view of one corner (name, libraries) from a saved stage, each in a
