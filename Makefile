@@ -125,16 +125,18 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
 	$(call report_timing,5_route,routed)
 	touch $@
 
-# ECO on the routed database, for a level that has one. The routed
+# ECO on the routed database, for a level that has one: setup and limits
+# at the slow corner in func, then hold at the fast corner in shift. The routed
 # database is kept as 5_3_routed.odb, and the ECO's result becomes the
 # 5_route.odb that the finish stage reads.
 $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash
 	test -f $(RESULTS_DIR)/5_3_routed.odb || cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_3_routed.odb
-	rm -f $(RESULTS_DIR)/5_4_eco* $(LOG_DIR)/5_4_eco*
-	$(call run_eco,5_3_routed.odb,5_4_eco.odb)
-	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
+	rm -f $(RESULTS_DIR)/5_4_eco* $(RESULTS_DIR)/5_5_eco* $(LOG_DIR)/5_4_eco* $(LOG_DIR)/5_5_eco*
+	$(call run_eco,eco.tcl,5_3_routed.odb,5_4_eco.odb,$(FUNC_SDC),slow,1.12)
+	$(call run_eco,eco_hold.tcl,5_4_eco.odb,5_5_eco_hold.odb,constraints/$(DESIGN)_shift.sdc,fast,0.88)
+	cp $(RESULTS_DIR)/5_5_eco_hold.odb $(RESULTS_DIR)/5_route.odb
 	$(call write_def,5_route)
-	$(call report_timing,5_4_eco,routed)
+	$(call report_timing,5_5_eco_hold,routed)
 	touch $@
 
 # final database, DEF, netlist and the GDS merged with the SRAMs'
@@ -219,3 +221,5 @@ handoff: maps
 
 include scripts/ci.mk
 -include tools/scan_shift.mk
+-include tools/netlist_sim.mk
+-include tools/layout_checks.mk

@@ -39,6 +39,52 @@ lef = "build/search_partition/views/search_partition.lef"
 gds = "build/search_partition/views/search_partition.gds"
 lib = { slow = "build/search_partition/views/search_partition_slow.lib", fast = "build/search_partition/views/search_partition_fast.lib", typical = "build/search_partition/views/search_partition_typ.lib" }
 
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_image.u_capture.overflow_toggle", "u_image.u_capture.u_fifo.rd_gray", "u_image.u_capture.u_fifo.wr_gray"]
+reason = "pixel FIFO: Gray write and read pointers and the overflow toggle, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_image.u_capture.u_fifo.storage"]
+to = ["u_image.u_frame.held_data", "u_image.u_frame.held_sof"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst.stage1", "u_core_rst.stage2", "u_core_rst_axil.stage1", "u_core_rst_axil.stage2", "u_divider_rst.stage1", "u_divider_rst.stage2"]
+reason = "core reset pin: asserted asynchronously, released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_axil_rst.stage1", "u_axil_rst.stage2", "u_divider_rst.stage1", "u_divider_rst.stage2"]
+reason = "AXI4-Lite reset pin: asserted asynchronously, released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_image.u_capture.u_wr_reset.stage1", "u_image.u_capture.u_wr_reset.stage2"]
+reason = "pixel reset pin: asserted asynchronously, released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst.stage2", "u_image.u_capture.u_wr_reset.stage2"]
+reason = "each side's synchronized reset enters the other side's reset synchronizer, so either reset empties both sides of the pixel FIFO; asserted asynchronously, released through that synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["srch_pwr_good"]
+to = ["u_power_good_sync.stage1"]
+reason = "the sequencer sees power-good through two flops"
+
+[[crossing]]
+scheme = "other"
+from = ["srch_pwr_good"]
+reason = "power-good also closes the clamps directly, so that a collapsing VDD_SRCH never reaches the core; what the clamped outputs load in that cycle is discarded, since the sequencer then clamps and resets the search (interface, section Power)"
+
 # scan chains of the top are stitched in layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

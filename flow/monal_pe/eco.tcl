@@ -15,15 +15,18 @@ set_propagated_clock [all_clocks]
 # Sign-off's slow corner reads every wire capacitance 12% over these
 # extraction rules (its SPEF's C_UNIT is 1.12 PF), which cost the last
 # routed top 0.46 ns on a path of long nets driven by small gates. The ECO
-# times a copy of the extraction with that unit.
-proc read_signoff_parasitics {name} {
+# times a copy of the extraction with that unit (ECO_C_UNIT).
+proc read_signoff_parasitics {name {unit ""}} {
+  if {$unit eq ""} {
+    set unit $::env(ECO_C_UNIT)
+  }
   set spef [file rootname $::env(ECO_OUTPUT)]_$name.spef
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -exact
   write_spef $spef
   set source [open $spef]
   set text [read $source]
   close $source
-  if {![regsub {\*C_UNIT 1 PF} $text {*C_UNIT 1.12 PF} text]} {
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $unit PF" text]} {
     utl::error FLW 910 "no C_UNIT line in $spef"
   }
   set scaled [open $spef w]
@@ -44,39 +47,79 @@ proc report_eco {stage} {
 read_signoff_parasitics start
 report_eco start
 
-# Repairs only size cells: each driver that breaks its capacitance limit at
+# Repairs size cells, adding a buffer only where a kind has no stronger
+# drive: each driver of a net that breaks a capacitance or slew limit at
 # sign-off's capacitance takes the next drive strength of its kind, and the
 # setup repair resizes along the late paths. The global routes of nets whose
 # pins move are made again, and only those nets are routed anew.
 remove_fillers
 global_route -start_incremental
 
-set report [file rootname $::env(ECO_OUTPUT)]_capacitance.rpt
-report_check_types -max_capacitance -violators -digits 4 > $report
+# Drivers of every pin over its capacitance or slew limit, read with 3%
+# more wire capacitance again and 3% off the libraries' slew limit: sign-off's own
+# extraction differs from this one by about that, and the first ECO left
+# three pins 0.4 to 1.3% over there.
+read_signoff_parasitics limits [expr {$::env(ECO_C_UNIT) * 1.03}]
+set library_slew 2.5074
+set_max_transition [expr {0.97 * $library_slew}] [current_design]
+set report [file rootname $::env(ECO_OUTPUT)]_limits.rpt
+report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
 set source [open $report]
 set block [ord::get_db_block]
+set drivers {}
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^(\S+)/\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name term]} {
     continue
   }
+  set iterm [[$block findInst $name] findITerm $term]
+  foreach sink [[$iterm getNet] getITerms] {
+    if {[$sink isOutputSignal]} {
+      set driver [[$sink getInst] getName]
+      if {$driver ni $drivers} {
+        lappend drivers $driver
+      }
+    }
+  }
+}
+close $source
+set_max_transition $library_slew [current_design]
+read_signoff_parasitics start
+
+# A kind with no stronger drive gets a buffer beside it instead.
+set dbu [$block getDbUnitsPerMicron]
+foreach name $drivers {
   set inst [$block findInst $name]
   if {[$inst isDoNotTouch]} {
     puts "ECO kept $name, which is not to be touched"
     continue
   }
   set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_)([0-9]+)$} $master -> kind drive]} {
-    continue
-  }
-  for {set next [expr {$drive * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
-    if {[get_lib_cells -quiet $kind$next] ne ""} {
-      replace_cell [get_cells $name] [get_lib_cells $kind$next]
-      puts "ECO upsized $name from $master to $kind$next"
-      break
+  set stronger ""
+  if {[regexp {^(.*_)([0-9]+)$} $master -> kind drive]} {
+    for {set next [expr {$drive * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
+      if {[get_lib_cells -quiet $kind$next] ne ""} {
+        set stronger $kind$next
+        break
+      }
     }
   }
+  if {$stronger ne ""} {
+    replace_cell [get_cells $name] [get_lib_cells $stronger]
+    puts "ECO upsized $name from $master to $stronger"
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$output getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_buffer -net_name eco_net
+  puts "ECO buffered $name ($master)"
 }
-close $source
 
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_remap -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal

@@ -1,0 +1,70 @@
+Top: isolation, ECO stage and closing
+=====================================
+
+The routed top of the previous pass missed setup by 0.040 ns at sign-off
+(``u_axil.strobe_write`` to ``u_regs.read_data``, run top_timing6) and had two
+drivers over the 300 fF limit, while the flow read +0.158 ns. Reading both
+extractions into one session showed the cause. Sign-off's slow corner writes
+its SPEF with ``*C_UNIT 1.12 PF``, so every wire weighs 12% more, and the
+path runs through four nets of 180 to 237 fF driven by size-1 gates. That
+path read +0.425 ns in the flow and -0.139 ns on sign-off's parasitics. A
+uniform setup margin wide enough for it would have reworked the whole top.
+
+The ECO stage (``make DESIGN=monal_pe eco``, between route and finish) therefore
+times the routed database on the router's extraction with sign-off's unit
+for each corner:
+
+1. ``flow/monal_pe/eco.tcl``, func at the slow corner (1.12). Every driver of a
+   net over its capacitance or slew limit, read with 3% more again, takes the
+   next drive strength of its kind; then ``repair_timing -setup`` resizes
+   cells only, and the touched nets are routed again incrementally.
+2. ``flow/monal_pe/eco_hold.tcl``, shift at the fast corner (0.88). Hold
+   buffers for the capture paths from the pixel FIFO to the core flops,
+   which the functional flow never repairs because the two clocks are
+   asynchronous there.
+
+Both passes take under a minute each and end with no router violations.
+
+Reading the new layouts also showed that repairs had put VDD buffers on 62
+of the 116 partition outputs ahead of their clamps, and had remapped one
+clamp into other gates. A buffer there has a floating input while VDD_SRCH
+is off. The clamps and the partition output nets are now dont_touch from the
+floorplan on, each clamp is placed at its pin after global placement, and
+the 16 clamped scan outputs get their port buffer behind the clamp.
+``make supplies`` checks that each partition output loads only its clamp.
+
+.. list-table:: Sign-off timing of the top (slow setup, fast hold, ns)
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Setup
+     - Hold
+     - Electrical
+   * - top_timing6
+     - previous pass
+     - -0.040
+     - +0.053
+     - 2 pins over capacitance
+   * - top_timing7
+     - first ECO, clamps kept
+     - met
+     - met
+     - 2 clamps over capacitance, 16 ports without a buffer
+   * - top_timing8
+     - clamp port buffers
+     - met
+     - -0.015 (shift)
+     - 2 pins over slew
+   * - top_timing10
+     - new RTL, hold pass added
+     - +0.060
+     - +0.106
+     - 2 pins over slew (2.54 ns against 2.507), 1 over capacitance
+       (301.1 fF)
+
+The flow's own slack after the ECO (``make modes``, top_run10): func setup
++0.145 ns, hold +0.101 ns at the fast corner; shift setup +3.902 ns. The
+flat timing of the whole hierarchy (``make flat_timing``, on the same
+layout, sign-off's capacitance factors): func slow setup +0.066 ns, hold
++0.058 ns at the fast corner in func and shift, every mode passing.
