@@ -40,6 +40,15 @@ ci-search_partition ci-monal_pe: ci-%:
 
 ci-monal_pe: ci-search_partition
 
+# the project's own checks of the final netlists and layouts, after both
+# levels are routed: supplies and clamps, flat timing, utilization, scan
+# shift through every chain, and the four-state runs (X after reset, BIST,
+# power cycle)
+.PHONY: ci-own
+ci: ci-own
+ci-own: ci-monal_pe
+	$(MAKE) -k supplies flat_timing utilization scan_shift netlist_xcheck netlist_bist netlist_power
+
 # Whole sign-off of every level, partition first, from a clean checkout.
 # It runs outside CI; its failures are the next work.
 .PHONY: signoff
@@ -48,3 +57,4 @@ signoff:
 	$(MAKE) DESIGN=monal_pe finish
 	signoff run signoff/search_partition.toml -j $(NUM_CORES) --out build/signoff/search_partition
 	signoff run signoff/monal_pe.toml -j $(NUM_CORES) --out build/signoff/monal_pe
+	$(MAKE) -k layout_checks scan_shift netlist_xcheck netlist_bist netlist_power

@@ -39,6 +39,12 @@ lef = "build/search_partition/views/search_partition.lef"
 gds = "build/search_partition/views/search_partition.gds"
 lib = { slow = "build/search_partition/views/search_partition_slow.lib", fast = "build/search_partition/views/search_partition_fast.lib", typical = "build/search_partition/views/search_partition_typ.lib" }
 
+# fixed fields of the memory port's read address channel
+[[allow]]
+what = "constant_output"
+names = ["mem_arlen*", "mem_arsize*", "mem_arburst*"]
+reason = "every read is an INCR burst of 4 beats of 4 bytes, so these fields are constant by the interface (ports, memory port)"
+
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
