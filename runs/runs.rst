@@ -6,7 +6,8 @@ ns: setup at the slow corner and hold at the fast one, 5% derates, 240 ps
 and 50 ps uncertainty. "Flow" figures are the layout tool's own reports;
 "sign-off" figures come from the sign-off command with its own extraction.
 Overflow is the global router's, in tracks. Records: first_synthesis.rst,
-placement.rst, partition_route.rst, top_route.rst, bench.rst.
+placement.rst, partition_route.rst, top_route.rst, top_eco.rst, bench.rst,
+signoff.rst.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +111,30 @@ placement.rst, partition_route.rst, top_route.rst, bench.rst.
      - 37,679 over derated capacity
      - 0 (router)
      - same die
+   * - top_timing10 (sign-off), after the ECO stage
+     - monal_pe
+     - GDS
+     - +0.060
+     - 0
+     - +0.106
+     - about 18,000 over derated capacity
+     - 0 (router)
+     - 2 pins over slew, 1 over capacitance
+   * - part_whole1 (sign-off, whole)
+     - search_partition
+     - GDS
+     - +0.702
+     - 0
+     - +0.083
+     - n/a
+     - DRC and LVS pass
+     - gatesim and mutants fail; power 48.9 mW, IR 0.035%
+   * - top_whole1 (sign-off, whole, stopped after mutants)
+     - monal_pe
+     - GDS
+     - +0.061
+     - 0
+     - +0.106
+     - n/a
+     - DRC not reached
+     - VDD drop 1.52%, structure and gatesim fail

@@ -34,8 +34,10 @@ add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 
 # TopMetal1 straps over the spine and band. Over a partition they meet the
-# abstract's obstruction and are cut there.
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -nets {VDD VSS} \
+# abstract's obstruction and are cut there. The spine's straps carry the
+# band's VDD current from the middle taps, and at 2.2 um the band's middle
+# dropped 18 mV (1.5%) at the workload, so they are 16 um wide.
+add_pdn_stripe -grid top -layer TopMetal1 -width 16.0 -pitch 75.6 -offset 13.6 -nets {VDD VSS} \
   -extend_to_core_ring
 
 # Inner backbones of the combs, one pair at each side of the spine
@@ -58,7 +60,10 @@ add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch $comb_pitch -offset 
 add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch $comb_pitch \
   -offset [expr {$part_h + $band_h + 6.0}] -number_of_straps $teeth -nets {VDD_SRCH VSS} -extend_to_core_ring
 
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# The via stacks from the rails keep the five columns of a 2.2 um strap, so
+# that the wide straps take no more of Metal2 to Metal5 than narrow ones;
+# stacks the width of a 16 um strap left global routing 183% full in the band.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 5
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # SRAMs: Metal5 across their Metal4 supply pins, up to the TopMetal1 straps.
