@@ -121,6 +121,31 @@ foreach name $drivers {
   puts "ECO buffered $name ($master)"
 }
 
+# Every signal port keeps a buffer of its own, which sign-off asks for and
+# which an earlier repair may have taken away (scan_in[1] once lost its).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk pix_clk axil_aclk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_antennanp"} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  puts "ECO buffered port [$bterm getName]"
+}
+
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_remap -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal
 detailed_placement
