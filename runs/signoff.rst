@@ -33,6 +33,25 @@ makes lanes 22 and 36 win in every partition, which catches mutants 12 and
 partition's static drop on the peak window, fed at the 1,120 crossings of
 the top's comb teeth with each of its supply nets, is 0.419 mV (0.035%).
 
+part_whole2 (search_partition, same layout, bench of 03:20)
+-----------------------------------------------------------
+
+Signed off::
+
+    PASS  slack        42 of 42 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS search_partition: 28 passed; not applicable: frozen, rebuilt,
+    levels, goals, faults, record
+
+Figures: setup +0.702 ns (func, slow), hold +0.083 ns (fast), power 48.9 mW
+on the peak window of the workload, static drop 0.419 mV (0.035%), 20,032
+logic cells.
+
 top_whole1 (monal_pe, layout top_run12)
 ---------------------------------------
 
