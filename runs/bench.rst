@@ -104,3 +104,58 @@ AXI4-Lite hold flag, the fetch queue count, the refine's work count and a
 step of the power sequencer) are not yet answered; a core reset while the
 through bus is held back with its skid register full is the likely test for
 the first. The bench's twelve runs now take 67 s together.
+
+Second pass
+-----------
+
+Four checks were added to existing runs, from the specification: the
+divider stops while rst_n and axil_rst_n are both asserted (every run),
+writes whose address and data arrive apart around a whole read (review), a
+store at 40 cycles while a search overlaps a refine (refine_overlap), and a
+directed search in review whose templates win at lanes 22 and 36 in every
+partition. Mutant runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - All modules
+     - Control
+   * - mutwork run1
+     - monal_pe
+     - 26 of 30 (86.7%)
+     - 17 of 20
+   * - top_whole1
+     - monal_pe
+     - pass
+     - pass
+   * - pmut run1
+     - search_partition
+     - 27 of 30 (90%)
+     - 15 of 20
+   * - part_whole2
+     - search_partition
+     - pass
+     - pass
+
+Newly caught at the top: the divider's reset input (15), the AXI4-Lite hold
+flag (94) and the fetch queue count (96). In the partition: lane 22's sum bit
+(12) and lane 36's accumulator bit (16). The catch of 16 depends on the
+store's odd latency of 41 cycles, which leaves an even gap between two
+points; a change of the read manager's cadence could lose it. Still not
+caught, with the reason: the two BIST survivors and the masked fail bits need
+a failing memory; the skid register without reset (91) is cleared by the two
+synchronizer edges before its output is used; the refine's work count (102)
+loads only while the refine is idle; the power request's step (103) falls
+two cycles early, which the specification leaves free; a stale score_valid in
+the partition's minimum tree (31) is cleared in the eight clocked cycles of
+RESET_HOLD before the clamps open.
+
+The resets now fall 1 ns after the start, so that registers with an
+asynchronous reset take it before the first clock edge from any start state,
+and the AXI4-Lite model counts responses only once its reset has been
+asserted. Sign-off's gate-level bench then passed from random and all-ones
+starts (part_gatesim3, part_whole2). One RTL assertion (the partition's
+point FIFO overflow check) was seen to fire from a random start before the
+change; the 1 ns edge removes that case too. The twelve runs take about 70 s.
