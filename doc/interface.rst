@@ -572,3 +572,22 @@ The through bus passes north to south in exactly two register stages and
 stays live while VDD_SRCH is off. The memory port's store must answer within
 16 cycles for the search to run at full rate. scan_en and test_mode must be
 0 in functional use; test_mode needs VDD_SRCH on.
+
+The chip's switch of VDD_SRCH closes on a rising srch_pwr_req and raises
+srch_pwr_good once the rail is up, and lowers srch_pwr_good when the rail is
+going, on request or on a fault. Power-good closes the clamps directly, so it
+must fall while the rail is still above the cells' functional limit.
+
+Each supply enters at six TopMetal2 taps, three on the north edge and three
+on the south edge; their places are in the tap map of the top
+(doc/maps/monal_pe_taps.rst) and the signal pins in its pin map. The
+block's power intent is constraints/monal_pe.upf: PD_TOP on VDD, PD_SRCH
+(u_part0 to u_part3) on VDD_SRCH, the RTL clamps as the isolation of
+PD_SRCH's outputs, and no level shifter, since both rails are at 1.2 V.
+
+``make handoff`` writes the GDS, the abstract LEF, one Liberty view a corner
+(slow 1.08 V 125 C, typical, fast 1.32 V -40 C), the netlist and SPEF of each
+level, the constraints of the three modes (func, srch_off, shift), the power
+intent and the maps. The Liberty views are written from constraints without
+driving cells, one corner a session, so the chip's own drivers and derates
+apply to their arcs.
