@@ -32,11 +32,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# the hardened search partition, from its own run
+# the hardened search partition, from its own run: its GDS is the one that
+# its whole sign-off run passed
 [[macro]]
 name = "search_partition"
 lef = "build/search_partition/views/search_partition.lef"
-gds = "build/search_partition/views/search_partition.gds"
+gds = "build/search_partition/results/ihp-sg13g2/search_partition/base/6_final.gds"
+report = "build/signoff/search_partition/report.json"
 lib = { slow = "build/search_partition/views/search_partition_slow.lib", fast = "build/search_partition/views/search_partition_fast.lib", typical = "build/search_partition/views/search_partition_typ.lib" }
 
 # fixed fields of the memory port's read address channel
