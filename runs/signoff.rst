@@ -76,3 +76,42 @@ The VDD drop grew along the spine from 7.7 mV at the taps to 17.6 mV at the
 band, so the spine's 2.2 um TopMetal1 straps carried the band's current from
 the middle taps. They are now 16 um wide. The LVS error asks for the
 partition's own passing whole run, which part_whole2 provides.
+
+top_whole2 (monal_pe, layout top_run15)
+---------------------------------------
+
+Every check that had reported when this record was written passed except
+LVS::
+
+    PASS  lock, design, size, structure (7 of 7), crossings (12 of 12),
+          equiv, rtl, grid, placement, coverage, antenna, bench, parasitics,
+          corners, exceptions, clocks, constrained, sdc, routing, power,
+          macros
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        69 of 69 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    ERROR lvs          13 of 14 items passed
+            error inside/search_partition: nothing shows that this macro is
+            clean: give its SPICE as netlist, or give its gds and sign that
+            off first
+
+The top's [[macro]] for the partition named the GDS copy among its views,
+whose header dates differ from the file that part_whole2 signed off. It now
+names that file and that run's report, and ``--only lvs,levels`` passes
+(top_lvs2)::
+
+    PASS  lvs          13 of 13 items passed
+            note: black boxes, not checked inside: search_partition (passed in
+            build/signoff/search_partition/report.json)
+    PASS  levels       1 of 1 items passed
+
+DRC of the top, with the kit's extra rules, was still running when this
+record was written, so the top has no whole run with a verdict yet.
+
+Its IR check passed on all three nets: VDD 8.42 mV (0.70%), VSS 3.62 mV
+(0.30%), and VDD_SRCH 0.000 mV, which shows that the partitions' current was
+not placed on the top's combs. ``make ir_sum`` on the two runs: VDD_SRCH
+0.419 mV (0.035%) and VSS 3.958 mV (0.330%) against 19.2 mV, IR SUM PASS, but
+the VDD_SRCH sum lacks the combs' share.
