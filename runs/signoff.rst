@@ -111,7 +111,13 @@ DRC of the top, with the kit's extra rules, was still running when this
 record was written, so the top has no whole run with a verdict yet.
 
 Its IR check passed on all three nets: VDD 8.42 mV (0.70%), VSS 3.62 mV
-(0.30%), and VDD_SRCH 0.000 mV, which shows that the partitions' current was
-not placed on the top's combs. ``make ir_sum`` on the two runs: VDD_SRCH
-0.419 mV (0.035%) and VSS 3.958 mV (0.330%) against 19.2 mV, IR SUM PASS, but
-the VDD_SRCH sum lacks the combs' share.
+(0.30%), and VDD_SRCH 0.000 mV, because the partitions counted at 0 W while
+the macro had no report. With the report named, ``--only power,ir`` (top_ir3)
+counts each partition at the 48.9 mW of its own run (257 mW in all) and
+fails::
+
+    FAIL  ir           2 of 3 items passed
+            fail drop/VDD_SRCH: 1.0638 % (at most 1), 12.8 mV at u_part0 (800.16, 1795.5)
+
+The VDD_SRCH row in ``signoff/pending`` carries it. With the partition's
+0.419 mV the two levels together drop 13.2 mV (1.10%) against 1.6%.
