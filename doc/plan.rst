@@ -569,8 +569,12 @@ supply pins. Over a partition the top owns only TopMetal2, which is
 horizontal. VDD_SRCH and VSS therefore form two interleaved TopMetal2 combs
 over each partition, with their north-south backbones beside the partition's
 two vertical edges, and each finger meets the partition's TopMetal1 straps
-where it crosses them. The top's grid carries each net from its own taps
-without relying on conduction inside a partition. VDD runs along the die
+where it crosses them. The outer backbones are the ring's TopMetal1 sides,
+fed by the corner taps. The inner ones are 10 um TopMetal1 pairs in the
+spine, in the first and the last gap between its VDD and VSS straps, and the
+middle taps feed them along the ring, so that each partition is fed from
+both sides. The top's grid carries each net from its own taps without
+relying on conduction inside a partition. VDD runs along the die
 edges and down the spine and band on TopMetal2 and TopMetal1, with Metal5 and
 Metal1 rails under the top's cells.
 

@@ -27,8 +27,12 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 
 # The ring carries all three nets along the die edges, so it is also the
 # outer north-south backbone of every partition's combs and holds the taps.
+# The grid builder cuts core-grid wires that come within about 3.3 um of a
+# partition, and the partitions stand at the core's edge: at a core offset of
+# 3 um the ring's TopMetal1 sides were cut next to every partition, so it is
+# 4.5 um.
 add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 \
-  -core_offsets 3.0 -nets {VDD_SRCH VSS VDD}
+  -core_offsets 4.5 -nets {VDD_SRCH VSS VDD}
 
 # rails under the top's cells
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
@@ -40,9 +44,25 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 16.0 -pitch 75.6 -offset 13.6 -nets {VDD VSS} \
   -extend_to_core_ring
 
-# Inner backbones of the combs, one pair at each side of the spine
-add_pdn_stripe -grid top -layer TopMetal1 -width 10.0 -spacing 2.0 -pitch [expr {$spine_w - 40.0}] \
-  -offset [expr {$part_w + 8.0}] -number_of_straps 2 -nets {VDD_SRCH VSS} -extend_to_core_ring
+# Inner backbones of the combs, a VDD_SRCH and VSS pair at each side of the
+# spine. Each pair stands in a gap of the spine's straps, the first gap
+# inside the spine at its west side and the last at its east side; the
+# middle taps feed them along the ring. Placed over a strap they were
+# dropped by the grid builder, which left each partition fed only from its
+# corner taps (1.064% drop on VDD_SRCH at the workload).
+set strap_pitch 75.6
+set strap_offset 13.6
+set strap_width 16.0
+# a gap between the VSS strap of set k and the VDD strap of set k + 1
+set gap_left [expr {$strap_offset + 25.2 + $strap_width / 2}]
+set gap_right [expr {$strap_offset + $strap_pitch - $strap_width / 2}]
+set gap_west [expr {int(ceil(($part_w - $gap_left) / $strap_pitch))}]
+set gap_east [expr {int(floor(($part_w + $spine_w - $gap_right) / $strap_pitch))}]
+foreach {gap nets} [list $gap_west {VDD_SRCH VSS} $gap_east {VSS VDD_SRCH}] {
+  set centre [expr {($gap_left + $gap_right) / 2 + $gap * $strap_pitch}]
+  add_pdn_stripe -grid top -layer TopMetal1 -width 10.0 -spacing 2.0 -pitch $strap_pitch \
+    -offset [format %.2f [expr {$centre - 6.0}]] -number_of_straps 1 -nets $nets -extend_to_core_ring
+}
 
 # TopMetal2 over the band for VDD and VSS
 set band_pitch 30.0
