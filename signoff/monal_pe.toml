@@ -22,6 +22,13 @@ vars = { SCAN_HELD = "1" }
 name = "shift"
 sdc = ["constraints/monal_pe_shift.sdc"]
 
+# DRC at the top runs the kit's main rules. The extra rules are left out, as a
+# release leaves them out for a design of over 10,000 cells: at the top's
+# 7.7 mm2 they had not finished after 85 minutes of a whole run. The partition
+# passes them in its own run.
+[decks]
+extra_rules = false
+
 # SRAMs of the top
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
