@@ -56,7 +56,8 @@ export SCAN_CHAINS = 8
 
 # power grid
 export PDN_TCL = $(HOOKS)/pdn.tcl
-export POST_PDN_TCL = $(HOOKS)/pdn_taps.tcl
+export POST_PDN_TCL = $(HOOKS)/pdn_post.tcl
+export PDN_HOOKS = $(HOOKS)
 export PWR_NETS_VOLTAGES = VDD 1.2 VDD_SRCH 1.2
 export GND_NETS_VOLTAGES = VSS 0.0
 
