@@ -58,7 +58,9 @@ foreach name {VDD VSS} {
       if {[boxes_meet $shape $stripe $margin]} { lappend doomed $shape; break }
     }
   }
-  # a stack is the pad and the vias below it at the same place
+  # a stack is the pad and the vias below it at the same place; a via is
+  # taken once, however many pads it lies under
+  set taken [dict create]
   foreach shape $doomed {
     lassign $shape x0 y0 x1 y1
     set ymid [expr {($y0 + $y1) / 2}]
@@ -66,10 +68,13 @@ foreach name {VDD VSS} {
       lassign $via box vshape
       lassign $vshape vx0 vy0 vx1 vy1
       if {$vx0 >= $x0 && $vx1 <= $x1 && abs(($vy0 + $vy1) / 2 - $ymid) <= $margin} {
-        odb::dbSBox_destroy $box
-        incr removed
+        dict set taken [$box getId] $box
       }
     }
+  }
+  dict for {id box} $taken {
+    odb::dbSBox_destroy $box
+    incr removed
   }
   # every rail still has a via of its own net from Metal1
   set bottoms {}
