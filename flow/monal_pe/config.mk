@@ -51,8 +51,7 @@ export TAPCELL_TCL = $(COMMON)/cut_rows.tcl
 # scan: eight chains of the top, swapped before the grid
 export POST_FLOORPLAN_TCL = $(HOOKS)/floorplan_scan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/place_scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/place_post.tcl
-export PLACE_HOOKS = $(HOOKS)
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/place_clamps.tcl
 export SCAN_CHAINS = 8
 
 # power grid
