@@ -121,3 +121,57 @@ fails::
 
 The VDD_SRCH row in ``signoff/pending`` carries it. With the partition's
 0.419 mV the two levels together drop 13.2 mV (1.10%) against 1.6%.
+
+top_whole3 (monal_pe, layout top_run16, stopped after DRC)
+----------------------------------------------------------
+
+top_ir3 had shown no current in the middle taps of VDD_SRCH. The grid
+builder had dropped the inner comb backbones, which lay over the spine's VDD
+straps, and had cut the ring's TopMetal1 sides next to every partition, which
+stood 3 um from the ring, so each partition drew its 48.9 mW from its corner
+tap alone. In top_run16 the backbones stand in gaps of the spine's straps and
+the ring is 4.5 um off the core (the router's own drop analysis of the grid:
+12.1 mV before, 7.1 mV after). top_check16 passed slack (setup +0.026 ns,
+hold +0.112 ns) and electrical (28 of 28). The whole run then passed every
+check up to DRC, IR among them, whose only fail was the pending row that no
+longer had anything to carry::
+
+    PASS  slack        69 of 69 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  lvs          13 of 13 items passed
+    PASS  power        4 of 4 items passed
+    FAIL  ir           3 of 4 items passed
+            fail pending/*: nothing fails under the pending row monal_pe:ir: remove the row
+    FAIL  drc          3 of 6 items passed
+            fail rule/M5.b: 1 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 um.' at (2654.76, 1341.53)
+            fail rule/TV1.a: 20 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 um' at (2653.19, 1205.70) and 19 more
+            fail rule/TV1.b: 80 of '5.21. TV1.b : Min. TopVia1 space: 0.42 um' at (2653.61, 933.64) and 79 more
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+Every DRC marker lay at x = 2652 to 2657 um, where a VSS TopMetal1 strap
+straddles the east edge of u_cand and u_map_odd: the SRAM grid's Metal5
+stripes ran on across the strap over the rows, and the rails' via stacks to
+the same strap overlapped their vias. The 13 such stacks are now removed
+after the grid is built (``flow/monal_pe/pdn_stacks.tcl``), and the pending
+row is gone. The run was stopped there, before mutants.
+
+top_check17 (monal_pe, layout top_run17, grid with the rail stacks removed)
+--------------------------------------------------------------------------
+
+``--only slack,electrical``: electrical 28 of 28; slack 67 of 69::
+
+    FAIL  slack        67 of 69 items passed
+            fail setup/func/slow_1p08V_125C: -0.085447 ns, u_image.u_map_odd.g_512x64.u_macro/A_DOUT[51]
+            to u_image.u_map_odd.rdata[51]$_DFF_P_/D; 2 of 18469 endpoints miss, by 0.1255 ns in all
+    figures: setup_slack_ns=-0.085447 hold_slack_ns=0.10512
+
+The two misses (rdata[51] and rdata[57]) are SRAM read paths whose capture
+flops the placer left 840 to 960 um from their pins. Two mends were tried and
+neither routed: all 288 capture flops at their pins after global placement
+(top_run18: the channel between u_cand and u_map_odd had 1,278 nets to carry
+across 790 tracks, 25,651 tracks of global overflow), and in the ECO stage
+the late ones only (top_run19: 49 flops at 0.25 ns of margin left 7,745
+router violations, 15 at 0.12 ns left 2,816). The miss stands in
+signoff/pending. The DRC fix of top_run17 (the removed rail stacks) has no
+sign-off DRC run yet: the ``--only drc,lvs`` run top_decks17 lost its GDS to
+the next rebuild and reported no verdict.
