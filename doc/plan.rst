@@ -227,8 +227,15 @@ later.
 At the slow corner the 512x64 gives data 6.42 ns after its clock. With 5% OCV
 that is 6.74 ns, and with the 240 ps uncertainty and about 0.3 ns of capture
 flop setup it leaves about 0.7 ns of the 8 ns for wire and skew. The 256x64
-at 5.15 ns leaves about 2.0 ns. The capture flops are therefore placed
-against the macro's data pins.
+at 5.15 ns leaves about 2.0 ns. In the top the capture flops of the two map
+halves stand beside the logic that reads them, up to 960 um from the macro
+pins, since the channel between ``u_cand`` and ``u_map_odd`` has no routing
+room for 128 flops at the pins. Their clock comes later instead (useful skew):
+after the clock tree is built, each capture flop of an SRAM read path with
+under 0.6 ns of setup slack on the placement's estimate, and more than 2 ns on
+every path that it launches, is clocked through a branch of a delay gate and a
+buffer, about 0.65 ns at the slow corner. No constraint changes; every path
+through these flops stays timed on the propagated clock.
 
 
 Clocks
