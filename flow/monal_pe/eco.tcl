@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 set ::env(SCAN_HELD) 1
 read_sdc $::env(ECO_SDC)
 source $::env(RC_TCL)
+source [file join [file dirname [info script]] eco_vias.tcl]
 set_propagated_clock [all_clocks]
 
 # Sign-off's slow corner reads every wire capacitance 12% over these
@@ -67,6 +68,7 @@ report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
 set source [open $report]
 set block [ord::get_db_block]
 set drivers {}
+set far_loads [dict create]
 foreach line [split [read $source] "\n"] {
   if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name term]} {
     continue
@@ -78,6 +80,9 @@ foreach line [split [read $source] "\n"] {
       if {$driver ni $drivers} {
         lappend drivers $driver
       }
+      if {[$iterm isInputSignal] && (![dict exists $far_loads $driver] || $iterm ni [dict get $far_loads $driver])} {
+        dict lappend far_loads $driver $iterm
+      }
     }
   }
 }
@@ -85,7 +90,10 @@ close $source
 set_max_transition $library_slew [current_design]
 read_signoff_parasitics start
 
-# A kind with no stronger drive gets a buffer beside it instead.
+# A kind with no stronger drive gets a buffer instead. Where the limit is
+# broken at load pins, the slew comes from the wire's own resistance, so
+# the buffer stands halfway between the driver and those loads and drives
+# them alone. Where it is broken at the driver, the buffer stands beside it.
 set dbu [$block getDbUnitsPerMicron]
 foreach name $drivers {
   set inst [$block findInst $name]
@@ -115,6 +123,24 @@ foreach name $drivers {
     }
   }
   lassign [$inst getLocation] x y
+  if {[dict exists $far_loads $name]} {
+    set loads [dict get $far_loads $name]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [$load getAvgXY] ok load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+    set count [llength $loads]
+    set mid_x [expr {($x + $sum_x / $count) / 2.0 / $dbu}]
+    set mid_y [expr {($y + $sum_y / $count) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_4 \
+      -load_pins [lmap load $loads {get_pins [[$load getInst] getName]/[[$load getMTerm] getName]}] \
+      -location [list $mid_x $mid_y] -buffer_name eco_repeater -net_name eco_net
+    puts [format "ECO repeated %s (%s) for %d loads at (%.1f, %.1f)" $name $master $count $mid_x $mid_y]
+    continue
+  }
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$output getName]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_buffer -net_name eco_net
@@ -151,6 +177,18 @@ repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_remap -skip_bufferi
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt
+# A call that leaves violations is followed by up to three more, each going
+# on from the wires of the last (the first ECO with repeaters left one short).
+proc eco_route_violations {} {
+  set report [open [file rootname $::env(ECO_OUTPUT)]_drc.rpt]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+for {set call 2} {[eco_route_violations] > 0 && $call <= 4} {incr call} {
+  puts "ECO route call $call for [eco_route_violations] violations"
+  detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -13,6 +13,7 @@ read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(RC_TCL)
+source [file join [file dirname [info script]] eco_vias.tcl]
 set_propagated_clock [all_clocks]
 
 # Sign-off's fast corner reads wire capacitance at 0.88 of these rules.
@@ -41,6 +42,18 @@ repair_timing -hold -hold_margin 0.08
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt
+# A call that leaves violations is followed by up to three more, each going
+# on from the wires of the last (the first ECO with repeaters left one short).
+proc eco_route_violations {} {
+  set report [open [file rootname $::env(ECO_OUTPUT)]_drc.rpt]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+for {set call 2} {[eco_route_violations] > 0 && $call <= 4} {incr call} {
+  puts "ECO route call $call for [eco_route_violations] violations"
+  detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
