@@ -29,13 +29,25 @@ $(FLAT_NETLISTS): $(ROOT)/scripts/timing_netlist.tcl
 FLAT_C_UNIT_slow := 1.12
 FLAT_C_UNIT_fast := 0.88
 FLAT_SPEFS := $(foreach level,monal_pe search_partition,$(foreach corner,slow fast,$(LAYOUT_CHECKS_DIR)/$(level)_$(corner).spef))
-$(LAYOUT_CHECKS_DIR)/monal_pe_%.spef: $(TOP_FINAL).spef
+# Each level's wires are extracted again from its final database with the
+# kit's via resistances, as sign-off does; the flow's own 6_final.spef has a
+# tenth of them.
+KIT_SPEFS := $(LAYOUT_CHECKS_DIR)/monal_pe_kit.spef $(LAYOUT_CHECKS_DIR)/search_partition_kit.spef
+$(LAYOUT_CHECKS_DIR)/monal_pe_kit.spef: $(TOP_FINAL).odb
+$(LAYOUT_CHECKS_DIR)/search_partition_kit.spef: $(PARTITION_FINAL).odb
+$(KIT_SPEFS): $(ROOT)/scripts/kit_spef.tcl $(ROOT)/flow/monal_pe/eco_vias.tcl
+	mkdir -p $(@D)
+	env STAGE_DB=$(filter %.odb,$^) SPEF=$@.new ROOT=$(ROOT) RCX_RULES=$(PLATFORM_RCX_RULES) \
+	  $(LAYPNR) -no_splash -threads $(LAYOUT_CHECK_THREADS) -exit $(ROOT)/scripts/kit_spef.tcl > $@.log 2>&1 \
+	  || { echo "FLAT TIMING FAIL: no parasitics from $(filter %.odb,$^), see $@.log"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+$(LAYOUT_CHECKS_DIR)/monal_pe_%.spef: $(LAYOUT_CHECKS_DIR)/monal_pe_kit.spef
 	mkdir -p $(@D)
 	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(FLAT_C_UNIT_$*) PF/' $< > $@.new
 	head -n 40 $@.new | grep -q '^\*C_UNIT $(FLAT_C_UNIT_$*) PF$$' \
 	  || { echo "FLAT TIMING FAIL: $< has no '*C_UNIT 1 PF' line"; exit 1; }
 	mv $@.new $@
-$(LAYOUT_CHECKS_DIR)/search_partition_%.spef: $(PARTITION_FINAL).spef
+$(LAYOUT_CHECKS_DIR)/search_partition_%.spef: $(LAYOUT_CHECKS_DIR)/search_partition_kit.spef
 	mkdir -p $(@D)
 	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(FLAT_C_UNIT_$*) PF/' $< > $@.new
 	head -n 40 $@.new | grep -q '^\*C_UNIT $(FLAT_C_UNIT_$*) PF$$' \
