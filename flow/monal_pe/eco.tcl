@@ -97,13 +97,14 @@ read_signoff_parasitics start
 set dbu [$block getDbUnitsPerMicron]
 foreach name $drivers {
   set inst [$block findInst $name]
-  if {[$inst isDoNotTouch]} {
-    puts "ECO kept $name, which is not to be touched"
-    continue
-  }
   set master [[$inst getMaster] getName]
   set stronger ""
-  if {[regexp {^(.*_)([0-9]+)$} $master -> kind drive]} {
+  # A cell not to be touched (an isolation clamp) keeps its size, and its
+  # output net, when that may be touched, takes a buffer as a strongest
+  # kind does: top_check21 found a clamp at 302 fF of its 300 fF limit.
+  if {[$inst isDoNotTouch]} {
+    puts "ECO kept the size of $name, which is not to be touched"
+  } elseif {[regexp {^(.*_)([0-9]+)$} $master -> kind drive]} {
     for {set next [expr {$drive * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
       if {[get_lib_cells -quiet $kind$next] ne ""} {
         set stronger $kind$next
@@ -121,6 +122,9 @@ foreach name $drivers {
     if {[$iterm isOutputSignal]} {
       set output [$iterm getNet]
     }
+  }
+  if {$output eq "" || [$output isDoNotTouch]} {
+    utl::error FLW 964 "$name breaks a limit and neither it nor its output net may be changed"
   }
   lassign [$inst getLocation] x y
   if {[dict exists $far_loads $name]} {
@@ -141,7 +145,15 @@ foreach name $drivers {
     puts [format "ECO repeated %s (%s) for %d loads at (%.1f, %.1f)" $name $master $count $mid_x $mid_y]
     continue
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$output getName]] \
+  # the buffer takes every load of the net, so that a driver not to be
+  # touched stays as it is
+  set loads {}
+  foreach sink [$output getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend loads [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_buffer -net_name eco_net
   puts "ECO buffered $name ($master)"
