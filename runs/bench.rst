@@ -130,6 +130,10 @@ partition. Mutant runs:
      - monal_pe
      - pass
      - pass
+   * - top_whole4
+     - monal_pe
+     - 26 of 30 (86.7%)
+     - 17 of 20 (85.0%); survivors 4, 9, 18, 29, 91, 102, 103
    * - pmut run1
      - search_partition
      - 27 of 30 (90%)

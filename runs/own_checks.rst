@@ -3,24 +3,29 @@ Own checks of the final layouts
 
 These are the project's checks of what the sign-off command does not judge,
 run with ``make supplies flat_timing utilization scan_shift netlist_xcheck
-netlist_bist netlist_power`` on the layouts of top_run15 and the partition of
-part_whole2 (run own_checks15). Each was seen to fail on a bad input, as the
+netlist_bist netlist_power`` on the layouts of top_run22 and the partition of
+part_whole2 (run own_checks22; own_checks15 before it, on top_run15). Each was seen to fail on a bad input, as the
 commit that added it records. All passed.
 
 Flat timing
 -----------
 
 The top with the partition's netlist in all four copies, each copy with its
-own parasitics, scaled to sign-off's corner capacitance (1.12 slow, 0.88
-fast), one session a mode and corner (``scripts/flat_timing.tcl``)::
+own parasitics, one session a mode and corner (``scripts/flat_timing.tcl``).
+Each level's wires are extracted again from its final database with the
+kit's via resistances (``scripts/kit_spef.tcl``) and scaled to sign-off's
+corner capacitance (1.12 slow, 0.88 fast)::
 
-    func slow setup 0.046 tns 0.000 hold 0.189 hold_tns 0.000
-    func fast setup 2.175 tns 0.000 hold 0.059 hold_tns 0.000
-    srch_off slow setup 0.046 tns 0.000 hold 0.311 hold_tns 0.000
-    srch_off fast setup 2.175 tns 0.000 hold 0.099 hold_tns 0.000
-    shift slow setup 2.558 tns 0.000 hold 0.189 hold_tns 0.000
-    shift fast setup 5.740 tns 0.000 hold 0.059 hold_tns 0.000
+    func slow setup 0.083 tns 0.000 hold 0.206 hold_tns 0.000
+    func fast setup 2.148 tns 0.000 hold 0.023 hold_tns 0.000
+    srch_off slow setup 0.083 tns 0.000 hold 0.331 hold_tns 0.000
+    srch_off fast setup 2.148 tns 0.000 hold 0.111 hold_tns 0.000
+    shift slow setup 3.337 tns 0.000 hold 0.206 hold_tns 0.000
+    shift fast setup 6.005 tns 0.000 hold 0.023 hold_tns 0.000
 
+Hold at the fast corner is +0.023 ns flat, against +0.130 ns at sign-off on
+the partition's Liberty view (top_whole4); the two time the partition
+differently, flat here and through its view at sign-off.
 Supplies
 --------
 
@@ -30,14 +35,14 @@ and VSS, and each of the 116 partition outputs loads only its own clamp
 
     partitions logic cells            VDD_SRCH  VSS       104260
     top        clamp cells            VDD       VSS          116
-    top        logic cells            VDD       VSS        48539
+    top        logic cells            VDD       VSS        48586
     top        partition copies       VDD_SRCH  VSS            4
 
 Utilization
 -----------
 
 Standard-cell area over the core less macros and their 10 um halos: 53.6%
-in the partition and 67.1% in the top, against the plan's 62% at the first
+in the partition and 67.2% in the top, against the plan's 62% at the first
 synthesis (``scripts/check_utilization.py``).
 
 Scan shift
@@ -76,7 +81,8 @@ Weaknesses
   registers without a reset keep their values across power cycles; only the
   outputs and the banks are made unknown. The kit's SRAM model does not
   corrupt memory on an unknown enable.
-- Flat timing scales the router's extraction by the corner's capacitance
-  factor only; sign-off extracts again with its own via resistances.
+- Flat timing extracts with the kit's via resistances and scales the
+  capacitance by the corner's factor, as sign-off does, but with the
+  nominal rules only: the kit's rules have no max or min RC corner.
 - The supply check reads DEF connections, not the drawn rails; LVS covers
   those.

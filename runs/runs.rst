@@ -138,3 +138,75 @@ signoff.rst.
      - n/a
      - DRC not reached
      - VDD drop 1.52%, structure and gatesim fail
+   * - top_whole2 (sign-off, whole; layout top_run15)
+     - monal_pe
+     - GDS
+     - +0.054
+     - 0
+     - +0.101
+     - n/a
+     - LVS: partition not shown clean (fixed in top_lvs2); DRC not reported
+     - VDD_SRCH drop counted without the partitions' power
+   * - top_whole3 (sign-off, whole to DRC; layout top_run16)
+     - monal_pe
+     - GDS
+     - +0.026
+     - 0
+     - +0.112
+     - n/a
+     - DRC 101 markers (rail stacks under SRAM grid vias); LVS pass
+     - IR passes on all three nets
+   * - top_check17 (sign-off, slack and electrical; layout top_run17)
+     - monal_pe
+     - GDS
+     - -0.085
+     - -0.126
+     - +0.105
+     - n/a
+     - not run
+     - 2 SRAM read paths miss
+   * - top_run18 (flow, capture flops at the SRAM pins after placement)
+     - monal_pe
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 25,651
+     - not routed
+     - reverted
+   * - top_run19 (flow, late capture flops moved in the ECO)
+     - monal_pe
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 7,745 (49 flops), 2,816 (15 flops) router violations
+     - not committed
+   * - top_check20 (sign-off; layout top_run20, useful skew)
+     - monal_pe
+     - GDS
+     - +0.154
+     - 0
+     - +0.106
+     - 25,222 over derated capacity
+     - 0 (router)
+     - 1 SRAM pin over slew (0.599 against 0.5952 ns)
+   * - top_check21 (sign-off; layout top_run21, ECO with the kit's via resistance)
+     - monal_pe
+     - GDS
+     - +0.232
+     - 0
+     - +0.127
+     - same as top_run20
+     - 0 (router)
+     - 1 clamp over capacitance (302.1 against 300 fF)
+   * - top_check22 (sign-off; layout top_run22, clamp net buffered)
+     - monal_pe
+     - GDS
+     - +0.238
+     - 0
+     - +0.130
+     - same as top_run20
+     - 0 (router)
+     - electrical 28 of 28, clocks 33 of 33

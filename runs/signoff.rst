@@ -175,3 +175,57 @@ router violations, 15 at 0.12 ns left 2,816). The miss stands in
 signoff/pending. The DRC fix of top_run17 (the removed rail stacks) has no
 sign-off DRC run yet: the ``--only drc,lvs`` run top_decks17 lost its GDS to
 the next rebuild and reported no verdict.
+
+top_check20 to top_check22 (monal_pe, layouts top_run20 to top_run22)
+----------------------------------------------------------------------
+
+``--only slack,electrical,clocks``, each with its own ``--out``. The read
+capture flops of the map SRAMs now take a later clock (useful skew, see
+runs/top_eco.rst), and the ECO extracts with the kit's via resistances.
+
+* top_check20 (skew only): slack 69 of 69 items (setup +0.154 ns, hold
+  +0.106 ns); electrical failed on one SRAM data-in pin,
+  ``u_image.u_map_odd.g_512x64.u_macro/A_DIN[36]`` at 0.5991 ns against
+  0.5952 ns.
+* top_check21 (ECO with the kit's via resistance and repeaters): setup
+  +0.232 ns; electrical failed on one clamp,
+  ``u_clamp1.u_bist_fail.g_bit[2].u_and/X`` at 302.1 fF against 300 fF.
+* top_check22 (clamp net buffered; the committed files)::
+
+    PASS  electrical   28 of 28 items passed, 260 s
+    PASS  clocks       33 of 33 items passed, 476 s
+    figures: period_ns=8 setup_slack_ns=0.23782 hold_slack_ns=0.12989
+
+  Slack passed all 69 timing items there too; its one failing item was the
+  stale pending row, which was then removed.
+
+top_whole4 (monal_pe, whole run, layout top_run22)
+--------------------------------------------------
+
+``signoff run signoff/monal_pe.toml -j 8 --record --out build/signoff/monal_pe``
+on the top built from the committed files, with the partition of
+part_whole2 (48 minutes)::
+
+    PASS  slack        69 of 69 items passed, 491 s
+    PASS  electrical   28 of 28 items passed, 486 s
+    PASS  clocks       33 of 33 items passed, 1316 s
+    PASS  ir           3 of 3 items passed, 1700 s
+    PASS  lvs          13 of 13 items passed, 1780 s
+    PASS  drc          3 of 3 items passed, 1908 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 2269 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... die_area_um2=7.7152e+06 power_mw=257.31 period_ns=8 setup_slack_ns=0.23782 hold_slack_ns=0.12989
+    SIGNOFF PASS monal_pe: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every other check passed as well (lock, design, size, structure, placement,
+crossings, grid, equiv, bench, antenna, coverage, parasitics, corners,
+exceptions, constrained, sdc, routing, macros, rtl, gatesim, power, levels,
+goals). Figures from its report: worst static drop 0.72% (8.66 mV) over
+the three nets at 257.3 mW with each partition at its own run's 48.9 mW;
+DRC 0 markers on the kit's main rules; mutants 86.7% of 30 and 85.0% of 20
+in control logic (its notes list the seven survivors); coverage 98.8% of lines and 98.0% of branches; clock
+latency 2.19 ns and clock skew 0.96 ns at the slow corner, the skew
+including the later clock of the SRAM read capture flops. The bench took
+89 s in all. ``runs/signoff.csv`` holds the recorded figures.

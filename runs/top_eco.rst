@@ -68,3 +68,42 @@ The flow's own slack after the ECO (``make modes``, top_run10): func setup
 flat timing of the whole hierarchy (``make flat_timing``, on the same
 layout, sign-off's capacitance factors): func slow setup +0.066 ns, hold
 +0.058 ns at the fast corner in func and shift, every mode passing.
+
+SRAM read paths and the via resistance
+--------------------------------------
+
+The layout with the rail stacks removed (top_run17) missed setup by
+0.085 ns on two u_map_odd read paths (top_check17). The paths leave the
+512x64 macro 6.88 ns after its clock; their capture flops stand beside the
+logic that reads them, up to 960 um from the pins, and every path that
+those flops launch had over 3 ns in hand. Moving the flops to the pins did
+not route (top_run18, top_run19; runs/signoff.rst).
+
+1. Useful skew (``flow/monal_pe/cts_skew.tcl``, in the clock tree stage).
+   Each capture flop of an SRAM read path with under 0.6 ns of placed
+   setup slack, whose own paths have over 2 ns, is clocked through a delay
+   gate and a buffer of its own. top_run20: 70 flops (63 of u_map_odd, 7
+   of u_map_even) on 22 branches. A trial on top_run17's clock-tree
+   database, timed on the placement's estimate, had moved the worst read
+   path from +0.234 to +0.881 ns. Sign-off slack passed in every mode and
+   corner (top_check20), and the clock check passes (33 of 33,
+   top_check22).
+2. top_check20 then found one SRAM data-in pin at 0.599 ns of slew against
+   its 0.5952 ns limit, which the ECO had read at 0.390 ns. Extracting the
+   same database both ways showed why: the flow's layer RC settings give
+   every cut layer a tenth of the kit LEF's resistance (Via1 to Via4 2 ohm
+   against 20), the database keeps those values, and sign-off restores the
+   kit's. On that net the wire resistance came to 444 ohm in the ECO's
+   view and 1,626 ohm in sign-off's. The ECO now sets the kit's cut
+   resistances before it extracts (``flow/monal_pe/eco_vias.tcl``), and a
+   driver with no stronger size gets a repeater halfway to the load pins
+   that break the limit. The flat timing check extracts the final
+   databases the same way (``scripts/kit_spef.tcl``).
+3. With the kit's via resistance the ECO starts from -0.746 ns and ends at
+   +0.078 ns (top_run21); a second detailed routing call closed the one
+   short that the first left. Sign-off found a clamp at 302.1 fF of its
+   300 fF limit (top_check21): clamps are not to be touched, so the ECO
+   now buffers every load of such a net beside the clamp instead.
+4. top_run22 (committed files): ECO end +0.083 ns in its own view;
+   sign-off top_check22 setup +0.238 ns, hold +0.130 ns, electrical 28 of
+   28, clocks 33 of 33.
