@@ -32,7 +32,7 @@ ROUTE_INPUTS := $(sort $(wildcard flow/$(DESIGN)/route*.tcl tools/route*.tcl))
 ECO_INPUTS := $(sort $(wildcard flow/$(DESIGN)/eco*.tcl))
 FINISH_AFTER := $(if $(ECO_INPUTS),eco,route)
 VIEW_SDC := constraints/$(DESIGN)_views.sdc
-VIEWS_INPUTS := $(VIEW_SDC) flow/common/write_views.tcl
+VIEWS_INPUTS := $(VIEW_SDC) flow/common/write_views.tcl flow/common/corner_spef.tcl flow/common/layer_rc.tcl
 VIEWS_DIR := $(BUILD_DIR)/views
 
 .PHONY: all synth floorplan place cts route eco finish views image final_image clean FORCE
@@ -220,6 +220,7 @@ handoff: maps
 	@ls -R $(HANDOFF_DIR)
 
 include scripts/ci.mk
+include scripts/compare.mk
 -include tools/scan_shift.mk
 -include tools/netlist_sim.mk
 -include tools/layout_checks.mk

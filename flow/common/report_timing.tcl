@@ -9,24 +9,24 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(STAGE_DB)
 
-# Behind the tree the port delays follow the clock arrival, and routed
-# stages are timed on extracted wires.
+# Parasitics come before the constraints, because the port budgets are set
+# against the clock arrival that the SDC measures when it is read.
+source $::env(RC_TCL)
 set stage_kind $::env(STAGE_KIND)
+if {$stage_kind eq "routed"} {
+  source [file join [file dirname [info script]] corner_spef.tcl]
+  read_corner_parasitics $::env(RCX_RULES) [file rootname $::env(REPORT)]
+} else {
+  estimate_parasitics -placement
+}
+
+# Behind the tree the port delays follow the clock arrival.
 if {$stage_kind ne "placed"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(TIMING_SDC)
-source $::env(RC_TCL)
 if {$stage_kind ne "placed"} {
   set_propagated_clock [all_clocks]
-}
-if {$stage_kind eq "routed"} {
-  set spef [file rootname $::env(REPORT)].spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-} else {
-  estimate_parasitics -placement
 }
 
 set report $::env(REPORT)

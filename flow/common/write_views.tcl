@@ -1,5 +1,8 @@
 # Timing view of one corner, and the abstract, of a routed block
 
+# One corner a session: with several loaded, a view can take another
+# corner's delays. The corner's name sets its wire capacitance factor.
+define_corners $::env(VIEW_CORNER)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -11,11 +14,8 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 if {[info exists ::env(RCX_RULES)]} {
-  set spef [file rootname $::env(VIEW_LIB)].spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+  source [file join [file dirname [info script]] corner_spef.tcl]
+  read_corner_parasitics $::env(RCX_RULES) [file rootname $::env(VIEW_LIB)]
 } else {
   estimate_parasitics -placement
 }

@@ -86,6 +86,9 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # corners for repair: setup at the slow one, hold at the fast one
 export CORNERS = slow fast
+# Wire and via RC of every stage: the kit's resistances, the corners'
+# capacitance factors (see the file).
+export LAYER_PARASITICS_FILE = $(COMMON)/layer_rc.tcl
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) $(PARTITION_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib) $(PARTITION_FAST_LIB)
 

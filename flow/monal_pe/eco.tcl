@@ -10,7 +10,6 @@ set ::clock_tree_built 1
 set ::env(SCAN_HELD) 1
 read_sdc $::env(ECO_SDC)
 source $::env(RC_TCL)
-source [file join [file dirname [info script]] eco_vias.tcl]
 set_propagated_clock [all_clocks]
 
 # Sign-off's slow corner reads every wire capacitance 12% over these

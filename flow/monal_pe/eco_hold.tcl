@@ -13,7 +13,6 @@ read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(RC_TCL)
-source [file join [file dirname [info script]] eco_vias.tcl]
 set_propagated_clock [all_clocks]
 
 # Sign-off's fast corner reads wire capacitance at 0.88 of these rules.

@@ -23,6 +23,9 @@ export ADDITIONAL_SLOW_LIBS = $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(KIT_SRAM)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
+# Wire and via RC of every stage: the kit's resistances, the corners'
+# capacitance factors (see the file).
+export LAYER_PARASITICS_FILE = $(COMMON)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
 
 # floorplan: 62% utilization of the first synthesis with scan flops

@@ -1,0 +1,26 @@
+# Delays of a level's final database for simulation, one SDF a corner
+
+# corners and libraries
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_DB)
+
+# The functional constraints give the port drivers and loads. Scan is left
+# free (no SCAN_HELD), and arcs that a constant still turns off get values
+# too, so one file serves both the functional and the shift simulation.
+read_sdc $::env(SDF_SDC)
+set_propagated_clock [all_clocks]
+
+# wires extracted at the kit's via resistances, scaled for each corner
+source $::env(RC_TCL)
+source [file join $::env(ROOT) flow common corner_spef.tcl]
+read_corner_parasitics $::env(RCX_RULES) $::env(SDF_BASE)
+
+foreach corner {slow fast} {
+  write_sdf -corner $corner -divider . -digits 4 -compute_unused_arcs ${::env(SDF_BASE)}_${corner}.sdf
+}
