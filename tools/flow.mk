@@ -54,7 +54,8 @@ define write_def
 	  $(LAYPNR) -no_splash -exit $(ROOT)/flow/common/write_def.tcl > $(LOG_DIR)/$(1)_def.log 2>&1
 endef
 
-PLATFORM_RC_TCL := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# wire and via RC of every session: the flow's own file (kit resistances)
+PLATFORM_RC_TCL := $(ROOT)/flow/common/layer_rc.tcl
 PLATFORM_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # timing of a saved stage; the second argument is placed (default), clocked
@@ -79,7 +80,7 @@ endef
 # Timing view of one corner (name, libraries) from a saved stage, each in a
 # session of its own. The first call also writes the abstract LEF.
 define write_view
-	cd $(RESULTS_DIR) && env STAGE_DB=$(VIEW_STAGE).odb VIEW_SDC=$(ROOT)/$(VIEW_SDC) DESIGN=$(DESIGN) \
+	cd $(RESULTS_DIR) && env STAGE_DB=$(VIEW_STAGE).odb VIEW_SDC=$(ROOT)/$(VIEW_SDC) DESIGN=$(DESIGN) VIEW_CORNER=$(1) \
 	  VIEW_NAME=$(DESIGN)_$(1) VIEW_LIBS="$(2)" VIEW_LIB=$(VIEWS_DIR)/$(DESIGN)_$(1).lib \
 	  $(if $(3),VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef) RC_TCL=$(PLATFORM_RC_TCL) \
 	  $(if $(filter 6_final,$(VIEW_STAGE)),RCX_RULES=$(PLATFORM_RCX_RULES)) \
@@ -123,3 +124,38 @@ define run_equivalence
 	  -e "s|@THREADS@|$(NUM_CORES)|" $(ROOT)/tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd -P $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 1 eqcheck.out; exit $$status
 endef
+
+# Slack by mode of a saved stage (placed, clocked or routed), one session a
+# mode and corner as sign-off times them, with the modes that the level's
+# sign-off configuration lists (NAME:SDC,SDC:VAR=VALUE,VAR=VALUE). Each
+# report has a table beside it (.tsv) of every endpoint's slack and every
+# load pin's slew. SIGNOFF_OUT names a sign-off run whose parasitics are
+# read instead of the flow's own extraction.
+MODE_REPORT_STAGE ?= 6_final
+MODE_REPORT_KIND ?= routed
+MODE_REPORT_DIR ?= $(REPORTS_DIR)
+MODES = $(shell python3 -c 'import tomllib; \
+  modes = tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["mode"]; \
+  print(" ".join(m["name"] + ":" + ",".join(m["sdc"]) + ":" + ",".join(f"{k}={v}" for k, v in m.get("vars", {}).items()) for m in modes))')
+mode_name = $(word 1,$(subst :, ,$(1)))
+mode_sdcs = $(addprefix $(ROOT)/,$(subst $(comma), ,$(word 2,$(subst :, ,$(1)))))
+mode_vars = $(subst =, ,$(subst $(comma), ,$(word 3,$(subst :, ,$(1)))))
+signoff_spef = $(if $(SIGNOFF_OUT),SIGNOFF_SPEF=$(abspath $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/$(1)_*.spef))))
+
+define report_mode
+	cd $(RESULTS_DIR) && env STAGE_DB=$(MODE_REPORT_STAGE).odb STAGE_KIND=$(MODE_REPORT_KIND) CORNER=$(2) \
+	  MODE=$(call mode_name,$(1)) MODE_SDCS="$(call mode_sdcs,$(1))" MODE_VARS="$(call mode_vars,$(1))" \
+	  SLOW_LIBS="$(KIT_SLOW_LIB) $(SRAM_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIB) $(SRAM_FAST_LIBS)" \
+	  RC_TCL=$(PLATFORM_RC_TCL) RCX_RULES=$(PLATFORM_RCX_RULES) $(call signoff_spef,$(2)) \
+	  REPORT=$(MODE_REPORT_DIR)/$(MODE_REPORT_STAGE)_$(call mode_name,$(1))_$(2).rpt \
+	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/common/report_modes.tcl \
+	  > $(MODE_REPORT_DIR)/$(MODE_REPORT_STAGE)_$(call mode_name,$(1))_$(2).log 2>&1
+
+endef
+
+.PHONY: modes
+modes:
+	@test -n "$(MODES)" || { echo "no modes in signoff/$(DESIGN).toml"; exit 1; }
+	mkdir -p $(MODE_REPORT_DIR)
+	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call report_mode,$(mode),$(corner))))
+	@head -q -n 1 $(foreach mode,$(MODES),$(foreach corner,slow fast,$(MODE_REPORT_DIR)/$(MODE_REPORT_STAGE)_$(call mode_name,$(mode))_$(corner).rpt))

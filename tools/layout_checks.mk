@@ -35,7 +35,7 @@ FLAT_SPEFS := $(foreach level,monal_pe search_partition,$(foreach corner,slow fa
 KIT_SPEFS := $(LAYOUT_CHECKS_DIR)/monal_pe_kit.spef $(LAYOUT_CHECKS_DIR)/search_partition_kit.spef
 $(LAYOUT_CHECKS_DIR)/monal_pe_kit.spef: $(TOP_FINAL).odb
 $(LAYOUT_CHECKS_DIR)/search_partition_kit.spef: $(PARTITION_FINAL).odb
-$(KIT_SPEFS): $(ROOT)/scripts/kit_spef.tcl $(ROOT)/flow/monal_pe/eco_vias.tcl
+$(KIT_SPEFS): $(ROOT)/scripts/kit_spef.tcl $(ROOT)/flow/common/layer_rc.tcl
 	mkdir -p $(@D)
 	env STAGE_DB=$(filter %.odb,$^) SPEF=$@.new ROOT=$(ROOT) RCX_RULES=$(PLATFORM_RCX_RULES) \
 	  $(LAYPNR) -no_splash -threads $(LAYOUT_CHECK_THREADS) -exit $(ROOT)/scripts/kit_spef.tcl > $@.log 2>&1 \

@@ -26,30 +26,3 @@ export PARTITION_LEF PARTITION_SLOW_LIB PARTITION_FAST_LIB
 LEVEL_VIEWS := $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
 PARTITION_GDS ?= $(PARTITION_RESULTS)/search_partition.gds
 export PARTITION_GDS
-
-# Slack by mode of a saved stage (name, placed, clocked or routed), one
-# session a mode and corner as sign-off reads them.
-MODE_REPORT_STAGE ?= 6_final
-MODE_REPORT_KIND ?= routed
-MODES := func:constraints/monal_pe_func.sdc:SCAN_HELD=1 \
-  srch_off:constraints/monal_pe_func.sdc,constraints/monal_pe_srch_off.sdc:SCAN_HELD=1 \
-  shift:constraints/monal_pe_shift.sdc:
-mode_name = $(word 1,$(subst :, ,$(1)))
-mode_sdcs = $(addprefix $(ROOT)/,$(subst $(comma), ,$(word 2,$(subst :, ,$(1)))))
-mode_vars = $(subst =, ,$(word 3,$(subst :, ,$(1))))
-
-define report_mode
-	cd $(RESULTS_DIR) && env STAGE_DB=$(MODE_REPORT_STAGE).odb STAGE_KIND=$(MODE_REPORT_KIND) CORNER=$(2) \
-	  MODE=$(call mode_name,$(1)) MODE_SDCS="$(call mode_sdcs,$(1))" MODE_VARS="$(call mode_vars,$(1))" \
-	  SLOW_LIBS="$(KIT_SLOW_LIB) $(SRAM_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIB) $(SRAM_FAST_LIBS)" \
-	  RC_TCL=$(PLATFORM_RC_TCL) RCX_RULES=$(PLATFORM_RCX_RULES) \
-	  REPORT=$(REPORTS_DIR)/$(MODE_REPORT_STAGE)_$(call mode_name,$(1))_$(2).rpt \
-	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/monal_pe/report_modes.tcl \
-	  > $(LOG_DIR)/$(MODE_REPORT_STAGE)_$(call mode_name,$(1))_$(2).log 2>&1
-
-endef
-
-.PHONY: modes
-modes:
-	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call report_mode,$(mode),$(corner))))
-	@head -q -n 1 $(foreach mode,$(MODES),$(foreach corner,slow fast,$(REPORTS_DIR)/$(MODE_REPORT_STAGE)_$(call mode_name,$(mode))_$(corner).rpt))
