@@ -32,7 +32,8 @@ ROUTE_INPUTS := $(sort $(wildcard flow/$(DESIGN)/route*.tcl tools/route*.tcl))
 ECO_INPUTS := $(sort $(wildcard flow/$(DESIGN)/eco*.tcl))
 FINISH_AFTER := $(if $(ECO_INPUTS),eco,route)
 VIEW_SDC := constraints/$(DESIGN)_views.sdc
-VIEWS_INPUTS := $(VIEW_SDC) flow/common/write_views.tcl flow/common/corner_spef.tcl flow/common/layer_rc.tcl
+VIEWS_INPUTS := $(VIEW_SDC) $(wildcard constraints/$(DESIGN)_view_derates.sdc) flow/common/write_views.tcl \
+  flow/common/corner_spef.tcl flow/common/layer_rc.tcl scripts/merge_view_checks.py
 VIEWS_DIR := $(BUILD_DIR)/views
 
 .PHONY: all synth floorplan place cts route eco finish views image final_image clean FORCE
@@ -180,6 +181,7 @@ clean:
 # layouts and committed.
 LEVELS := search_partition monal_pe
 level_results = build/$(1)/results/ihp-sg13g2/$(1)/base
+level_results_reports = build/$(1)/reports/ihp-sg13g2/$(1)/base
 .PHONY: maps handoff
 maps:
 	$(MAKE) DESIGN=search_partition finish

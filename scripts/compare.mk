@@ -22,3 +22,14 @@ compare_signoff:
 	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call signoff_slews,$(mode),$(corner))))
 	python3 scripts/compare_signoff.py --flow $(COMPARE_DIR)/flow --signoff $(SIGNOFF_OUT) --slews $(COMPARE_DIR) \
 	  --modes $(COMPARE_MODES) --out $(COMPARE_DIR)/compare.rst
+
+# The partition's timing view against flat timing, pin by pin, in every
+# mode at both corners: no pin may read more than 20 ps better through the
+# view.
+.PHONY: compare_boundary
+compare_boundary: flat_timing
+	$(MAKE) DESIGN=monal_pe modes
+	mkdir -p build/compare
+	python3 scripts/compare_boundary.py --view $(call level_results_reports,monal_pe) --flat $(LAYOUT_CHECKS_DIR) \
+	  --modes $(foreach mode,$(FLAT_MODES),$(call flat_mode_name,$(mode))) --clock-pins clk \
+	  --out build/compare/boundary.rst

@@ -212,6 +212,21 @@ set status [catch {
     }
   }
 
+  # worst slack through each boundary pin of each copy, for the comparison
+  # with the partition's timing view (scripts/compare_boundary.py)
+  set boundary [open [file rootname $::env(REPORT)].boundary.tsv w]
+  foreach name [dict keys $copy_cells] {
+    foreach pin [get_pins -quiet $name/*] {
+      foreach side {max min} {
+        set path [worst_path $side $pin]
+        if {$path ne ""} {
+          puts $boundary [join [list [get_full_name $pin] $side [format %.4f [get_property $path slack]]] \t]
+        }
+      }
+    }
+  }
+  close $boundary
+
   # report
   set summary [format "%s %s setup %.3f tns %.3f hold %.3f hold_tns %.3f" $mode $corner $setup $setup_tns $hold $hold_tns]
   set report [open $::env(REPORT) w]

@@ -54,3 +54,20 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   puts $table [join [list slew [get_full_name $pin] [format %.4f [sta::get_property $pin slew_max]]] \t]
 }
 close $table
+
+# worst slack through each pin of the named hardened blocks, for the
+# comparison of their timing views with flat timing
+if {[info exists ::env(BOUNDARY_INSTANCES)]} {
+  set boundary [open [file rootname $::env(REPORT)].boundary.tsv w]
+  foreach name $::env(BOUNDARY_INSTANCES) {
+    foreach pin [get_pins $name/*] {
+      foreach side {max min} {
+        set path [lindex [find_timing_paths -path_delay $side -through $pin -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path ne ""} {
+          puts $boundary [join [list [get_full_name $pin] $side [format %.4f [get_property $path slack]]] \t]
+        }
+      }
+    }
+  }
+  close $boundary
+}

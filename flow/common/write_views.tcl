@@ -11,6 +11,9 @@ read_db $::env(STAGE_DB)
 # The view constraints name no driving cell, since the model would count its
 # delay into every arc from the clock port.
 read_sdc $::env(VIEW_SDC)
+if {[info exists ::env(VIEW_DERATE_SDC)]} {
+  read_sdc $::env(VIEW_DERATE_SDC)
+}
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 if {[info exists ::env(RCX_RULES)]} {
