@@ -78,13 +78,24 @@ define run_eco
 endef
 
 # Timing view of one corner (name, libraries) from a saved stage, each in a
-# session of its own. The first call also writes the abstract LEF.
-define write_view
+# session of its own. The first call also writes the abstract LEF. Where the
+# level has derates for its views' checks, the view is written again with
+# them and its setup and hold arcs are taken from that copy.
+VIEW_DERATE_SDC := $(wildcard constraints/$(DESIGN)_view_derates.sdc)
+define write_view_session
 	cd $(RESULTS_DIR) && env STAGE_DB=$(VIEW_STAGE).odb VIEW_SDC=$(ROOT)/$(VIEW_SDC) DESIGN=$(DESIGN) VIEW_CORNER=$(1) \
-	  VIEW_NAME=$(DESIGN)_$(1) VIEW_LIBS="$(2)" VIEW_LIB=$(VIEWS_DIR)/$(DESIGN)_$(1).lib \
+	  VIEW_NAME=$(DESIGN)_$(1) VIEW_LIBS="$(2)" VIEW_LIB=$(VIEWS_DIR)/$(DESIGN)_$(1)$(4).lib \
 	  $(if $(3),VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef) RC_TCL=$(PLATFORM_RC_TCL) \
+	  $(if $(4),VIEW_DERATE_SDC=$(ROOT)/$(VIEW_DERATE_SDC)) \
 	  $(if $(filter 6_final,$(VIEW_STAGE)),RCX_RULES=$(PLATFORM_RCX_RULES)) \
-	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/common/write_views.tcl > $(LOG_DIR)/views_$(1).log 2>&1
+	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/common/write_views.tcl > $(LOG_DIR)/views_$(1)$(4).log 2>&1
+endef
+
+define write_view
+	$(call write_view_session,$(1),$(2),$(3))
+	$(if $(VIEW_DERATE_SDC),$(call write_view_session,$(1),$(2),,_derated))
+	$(if $(VIEW_DERATE_SDC),python3 $(ROOT)/scripts/merge_view_checks.py --nominal $(VIEWS_DIR)/$(DESIGN)_$(1).lib \
+	  --derated $(VIEWS_DIR)/$(DESIGN)_$(1)_derated.lib --out $(VIEWS_DIR)/$(DESIGN)_$(1).lib && rm $(VIEWS_DIR)/$(DESIGN)_$(1)_derated.lib)
 endef
 
 # Pictures come from openroad, which reads the DEF. The platform's technology

@@ -26,3 +26,6 @@ export PARTITION_LEF PARTITION_SLOW_LIB PARTITION_FAST_LIB
 LEVEL_VIEWS := $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
 PARTITION_GDS ?= $(PARTITION_RESULTS)/search_partition.gds
 export PARTITION_GDS
+
+# the partition copies whose view is compared with flat timing pin by pin
+export BOUNDARY_INSTANCES = u_part0 u_part1 u_part2 u_part3

@@ -52,29 +52,49 @@ netlist_bist:
 	$(call verdict,$(XSIM_DIR)/$@,$@) --expect "BENCH PASS"
 
 # The power runs start every register at a random value and the always-on
-# SRAMs with random words, so the partitions, forced unknown while off, are
-# the only source of unknown values.
-netlist_power: $(addprefix netlist_power_,$(POWER_RUNS))
+# SRAMs with random words. Each partition copy loses every register and bank
+# word while VDD_SRCH is off (tb/gate/search_partition_power_x.sv), so the
+# partitions are the only source of unknown values. Each run goes once a
+# seed, which also seeds the bench. POWER_PLUSARGS takes the plusargs of the
+# failure demonstrations.
+POWER_SEEDS ?= 1 2 3
+POWER_PLUSARGS ?=
+power_targets = $(foreach seed,$(POWER_SEEDS),$(foreach run,$(POWER_RUNS),$(1)_power_$(run)_seed$(seed)))
+
+netlist_power: $(call power_targets,netlist)
 	@echo "$@ PASS"
 
-rtl_power: $(addprefix rtl_power_,$(POWER_RUNS))
+rtl_power: $(call power_targets,rtl)
 	@echo "$@ PASS"
+
+define power_seed
+$(1)_power_$(2)_seed$(3): SIM_SEED = $(3)
+$(1)_power_$(2)_seed$(3): SIM_TEST = $(2)
+endef
+$(foreach variant,netlist rtl,$(foreach run,$(POWER_RUNS),$(foreach seed,$(POWER_SEEDS),\
+  $(eval $(call power_seed,$(variant),$(run),$(seed))))))
+
+# partition register list (folder, netlist or rtl names)
+part_flops = python3 tb/gate/part_flops.py --netlist $(PARTITION_NETLIST) --kit $(KIT_CELL_MODELS) \
+  --names $(2) --out $(1)/part_flops.svh || { echo "$@ FAIL: no partition register list"; exit 1; }
 
 define power_run
 	mkdir -p $(SIM_FOLDER)
 	$(call flop_list,$(SIM_FOLDER),monal_pe_tb.dut,$(SIM_NAMES))
+	$(call part_flops,$(SIM_FOLDER),$(SIM_NAMES))
 	status=0; $(SIM_DESIGN) $(SIM_BENCH_FILES) -f tb/gate/power.f +incdir+$(SIM_FOLDER) \
-	  --top monal_pe_tb --top monal_pe_xmon --top monal_pe_power_x +test=$* > $(SIM_FOLDER)/$@.log 2>&1 || status=$$?; \
+	  --top monal_pe_tb --top monal_pe_xmon --top monal_pe_power_x +test=$(SIM_TEST) +seed=$(SIM_SEED) \
+	  $(POWER_PLUSARGS) > $(SIM_FOLDER)/$@.log 2>&1 || status=$$?; \
 	$(call verdict,$(SIM_FOLDER),$@) --expect "BENCH PASS" --expect "XMON PASS" --expect "POWERX PASS"
 endef
 
-netlist_power_%: SIM_FOLDER = $(XSIM_DIR)/netlist_power
+netlist_power_%: SIM_FOLDER = $(XSIM_DIR)/netlist_power/seed$(SIM_SEED)
 netlist_power_%: SIM_NAMES = netlist
 netlist_power_%: SIM_DESIGN = $(POPPY_NETLIST) -initreg random:$(SIM_SEED) rtl/monal_pkg.sv +define+XMON_NETLIST
 netlist_power_%:
 	$(power_run)
 
-rtl_power_%: SIM_FOLDER = $(XSIM_DIR)/rtl_power
+rtl_power_%: SIM_FOLDER = $(XSIM_DIR)/rtl_power/seed$(SIM_SEED)
 rtl_power_%: SIM_NAMES = rtl
 rtl_power_%: SIM_DESIGN = $(POPPY_SIM) --x-initial 0 $(SIM_RTL_FILES)
 rtl_power_%:
