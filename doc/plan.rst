@@ -477,56 +477,68 @@ reader waits for a word.
 Floorplan
 ---------
 
-The die is a 3:2 rectangle with its long side east-west. The outline comes
-from the cell estimates at about 19 um2 a cell and 62% utilization, plus the
-macros with a 10 um halo. The requirements' 5.8 mm2 implies about 12 um2 a
-cell. We use 19 um2 because a scan flop alone is 63.5 um2
-(``sg13g2_sdfbbp_1``) and the datapath is mostly mux and XOR cells.
+The die is a 3:2 rectangle with its long side east-west. The outline goal
+is 62% utilization of the signed-off design, where the utilization counts
+the standard cells of the top and of the four partitions and the 21 SRAMs:
 
-=========  ==========================  ==================  ========  ===============
-Level      Cells x 19 um2 / 0.62       Macros with halo    Needed    Outline
-=========  ==========================  ==================  ========  ===============
-partition  24,000 x 19 / 0.62 = 0.74   4 x 804 x 139 um    1.18 mm2  1,475 x 835 um,
-                                       = 0.45                        1.23 mm2
-top        26,000 x 19 / 0.62 = 0.80   0.62                1.42 mm2  1.69 mm2 left
-die                                                        6.14 mm2  3,150 x 2,100 um,
-                                                                     6.6 mm2
-=========  ==========================  ==================  ========  ===============
+==========  ==========================================  ==============  ===============
+Level       Cells and macros (um2)                      Over 0.62       Outline (um2)
+==========  ==========================================  ==============  ===============
+partition   466,903 cells + 372,722 in four banks       1,354,000       1,514.40 x
+                                                                        861.84 =
+                                                                        1,305,170
+top         909,100 + 4 x 466,903 cells + 2,026,942     7,748,000       3,401.76 x
+            in 21 SRAMs                                                 2,268.00 =
+                                                                        7,715,192
+==========  ==========================================  ==============  ===============
 
-Areas are in mm2. The outline is an estimate and is set again from the first
-synthesis at 62%, and the resulting area is reported against the
-requirements' 5.8 mm2. The top has more room than its cells need, because
-the spine's width is set by the wires that cross it.
+Both outlines were set from the first synthesis with scan flops, and both
+are under the goal. The requirements' 5.8 mm2 is missed by 33%: a scan flop
+alone is 63.5 um2 (``sg13g2_sdfbbp_1``), the datapath is mostly mux and XOR
+cells, and the top's logic came out at about 48,000 cells against the 26,000
+estimated.
 
-Hold repair into the SRAM pins is expected to add one or two delay cells on
-each data and address input, up to about 6,000 cells over the 21 macros
-(about 1,150 in each partition). It is not in the estimates above and is
-added after the outline is fixed, so the outline must leave room for it.
+The partitions fill the corners flush with the core. The core is then two
+partitions wide plus the spine, and two partitions tall plus the band. The
+band is 461.16 um, which holds the 191.34 um and 118.78 um macro rows, their
+10 um gaps to the partitions and a strip of about 131 um between the rows.
+The 3:2 shape then sets the spine at 292.32 um.
 
 Top
 ~~~
 
-A band about 430 um tall runs west to east across the middle of the die. The
-image pipeline starts at the pixel pins at its west end, the sorter and
-refine sit in its east half, and the AXI4-Lite registers are at its east end.
-The band's macros stand in two rows facing a logic strip of about 80 um.
+The band runs west to east across the middle of the die. The image pipeline
+starts at the pixel pins at its west end, and the AXI4-Lite registers are at
+its east end. The spine runs north to south between the partitions.
 
-=====  =============  =======================  =============
-Row    Orientation    West half                East half
-=====  =============  =======================  =============
-north  R0, pins down  ``u_map_even``           ``u_map_odd``
-south  MX, pins up    ``u_rowacc``, ``u_sil``  ``u_cand``
-=====  =============  =======================  =============
+=====  =============  =========================  ==========================
+Row    Orientation    West of the spine          East of the spine
+=====  =============  =========================  ==========================
+north  R0, pins down  ``u_map_even``, at the     ``u_map_odd``, at the
+                      spine                      spine
+south  MX, pins up    ``u_rowacc``, ``u_sil``    ``u_cand``, at the east
+                      at the spine               end of the core
+=====  =============  =========================  ==========================
 
-The 191 um and 119 um macro rows, four 10 um halos and the strip make up the
-430 um. The middle of the band, where the spine crosses it, carries no macro.
+The two map halves and the silhouette stand at the spine, because the
+chamfer, the broadcast and the memory window read them together. The
+candidate memory stands at the east end, beside the sorter and the refine.
+East of the spine this leaves a logic area of about 710 x 260 um under
+``u_map_odd``, open to the spine over its full height, and an area of about
+720 x 320 um above ``u_cand`` for the registers. The AXI4-Lite pins are on
+the east edge above ``u_cand``.
 
-A spine about 200 um wide runs from the north edge to the south edge through
-the middle of the band. From north to south it holds the memory port and
-through bus stage 1, the read manager and point distribution, the
-partitions' pin interfaces with their clamps, and through bus stage 2 with
-the scan pins. The map broadcast and the through bus share it. The die is
-then 2 x 1,475 + 200 = 3,150 um wide and 2 x 835 + 430 = 2,100 um tall.
+Both macros east of the spine used to stand beside it, and everything east
+of them reached the spine through the 131 um strip between them, together
+with both macros' buses. Global routing then ended about 17,900 tracks over
+capacity, mostly horizontal in that strip, and detailed routing took 11
+minutes. With ``u_cand`` at the east end the overflow halved and detailed
+routing took 17 seconds (runs/top_congestion.rst).
+
+The spine holds, from north to south, the memory port and through bus stage
+1, the read manager and point distribution, the partitions' pin interfaces
+with their clamps, and through bus stage 2 with the scan pins. The map
+broadcast and the through bus share it.
 
 Partitions
 ~~~~~~~~~~

@@ -57,7 +57,7 @@ place_on_grid $map_even [expr {$spine_x0 - $gap - $map_w}] $north_y R0
 place_on_grid $map_odd [expr {$spine_x1 + $gap}] $north_y R0
 
 # South row, mirrored so that the pins face up: silhouette and row
-# accumulator west of the spine, candidate east
+# accumulator west of the spine, candidate at the east end of the band
 lassign [find_macro *u_sil.*] sil sil_w
 lassign [find_macro *u_rowacc*] rowacc rowacc_w
 lassign [find_macro u_cand*] cand
@@ -65,7 +65,8 @@ set south_y [expr {$band_y0 + $gap}]
 set sil_x [expr {$spine_x0 - $gap - $sil_w}]
 place_on_grid $sil $sil_x $south_y MX
 place_on_grid $rowacc [expr {$sil_x - $gap - $rowacc_w}] $south_y MX
-place_on_grid $cand [expr {$spine_x1 + $gap}] $south_y MX
+lassign [find_macro u_cand*] cand cand_w
+place_on_grid $cand [expr {floor(($core_x1 - $cand_w) / 0.48) * 0.48}] $south_y MX
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -34,5 +34,6 @@ set_io_pin_constraint -region left:$band_y0-$band_y1 \
   -pin_names [port_names {pix_*}]
 
 # east: AXI4-Lite, interrupt and power handshake beside the registers
-set_io_pin_constraint -region right:$band_y0-$band_y1 \
+set cand_top [expr {[[[$block findInst u_cand.g_256x64.u_macro] getBBox] yMax] / double($dbu) + 10}]
+set_io_pin_constraint -region right:$cand_top-$band_y1 \
   -pin_names [port_names {axil_* irq srch_pwr_*}]
