@@ -210,3 +210,66 @@ signoff.rst.
      - same as top_run20
      - 0 (router)
      - electrical 28 of 28, clocks 33 of 33
+   * - part_run23 (flow parasitics at the kit's values in every stage; per-corner views with derated check arcs)
+     - search_partition
+     - GDS
+     - +1.157 (func slow, flow)
+     - 0
+     - +0.035 (func fast, flow)
+     - n/a
+     - 0 (router)
+     - flow 0.15 ns under sign-off on setup (runs/flow_parasitics.rst)
+   * - part_check23 (sign-off timing groups; layout part_run23)
+     - search_partition
+     - GDS
+     - +1.344
+     - 0
+     - +0.082
+     - n/a
+     - n/a
+     - slack, electrical, clocks, parasitics pass
+   * - top_run23 (flow parasitics at the kit's values; floorplan of top_run22)
+     - monal_pe
+     - GDS
+     - +0.129 (func slow, flow)
+     - 0
+     - +0.100 (func fast, flow)
+     - 17,898 over derated capacity
+     - 0 (router, after 10 min 48 s)
+     - views without derated checks; 3,934 boundary pin checks over 20 ps
+   * - top_run24 (u_cand at the east end of the band; derated partition views)
+     - monal_pe
+     - GDS
+     - +0.096 (func slow, flow)
+     - 0
+     - +0.101 (func fast, flow)
+     - 8,663 over derated capacity
+     - 0 (router, 17 s)
+     - runs/top_congestion.rst; 14 boundary pin checks over 20 ps
+   * - top_trial24b (top_run24 with a soft blockage in the west strip)
+     - monal_pe
+     - GDS
+     - not judged
+     - not judged
+     - not judged
+     - 13,663 over derated capacity
+     - not judged
+     - left out
+   * - top_trial24c (top_run24 without useful skew)
+     - monal_pe
+     - GDS
+     - -0.146 (func slow, flow)
+     - -0.146
+     - +0.099 (func fast, flow)
+     - 9,019 over derated capacity
+     - 0 (router)
+     - map reads +0.280; a hold delay chain of the ECO breaks a pixel frame path
+   * - top_check24 (sign-off timing groups; layout top_run24)
+     - monal_pe
+     - GDS
+     - +0.136
+     - 0
+     - +0.115
+     - same as top_run24
+     - n/a
+     - slack 69 of 69, electrical 28 of 28, clocks 33 of 33, skew 1.036 ns
