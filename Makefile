@@ -226,3 +226,9 @@ include scripts/compare.mk
 -include tools/scan_shift.mk
 -include tools/netlist_sim.mk
 -include tools/layout_checks.mk
+
+# The README's picture of the routed top, scaled from the final image.
+.PHONY: picture
+picture:
+	$(MAKE) DESIGN=monal_pe final_image
+	convert build/monal_pe/results/ihp-sg13g2/monal_pe/base/6_final.png -resize 640x -colors 64 runs/monal_pe_routed.png
