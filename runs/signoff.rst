@@ -156,7 +156,7 @@ after the grid is built (``flow/monal_pe/pdn_stacks.tcl``), and the pending
 row is gone. The run was stopped there, before mutants.
 
 top_check17 (monal_pe, layout top_run17, grid with the rail stacks removed)
---------------------------------------------------------------------------
+---------------------------------------------------------------------------
 
 ``--only slack,electrical``: electrical 28 of 28; slack 67 of 69::
 
@@ -229,3 +229,73 @@ in control logic (its notes list the seven survivors); coverage 98.8% of lines a
 latency 2.19 ns and clock skew 0.96 ns at the slow corner, the skew
 including the later clock of the SRAM read capture flops. The bench took
 89 s in all. ``runs/signoff.csv`` holds the recorded figures.
+
+part_whole3 (search_partition, whole run, layout part_run23)
+------------------------------------------------------------
+
+``signoff run signoff/search_partition.toml -j 6 --record --out build/signoff/search_partition``
+on the partition built from the committed files with the flow's parasitics
+at the kit's values (37 minutes)::
+
+    PASS  antenna      1 of 1 items passed, 755 s
+    PASS  electrical   19 of 19 items passed, 793 s
+    PASS  slack        42 of 42 items passed, 793 s
+    PASS  clocks       10 of 10 items passed, 890 s
+    PASS  lvs          10 of 10 items passed, 897 s
+    PASS  drc          3 of 3 items passed, 1566 s
+    PASS  mutants      2 of 2 items passed, 1928 s
+    PASS  ir           2 of 2 items passed, 2225 s
+    figures: ... die_area_um2=1.3052e+06 cell_area_um2=4.662e+05 power_mw=50.08 setup_slack_ns=1.344 hold_slack_ns=0.081562
+    SIGNOFF PASS search_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Static drop 0.046% (0.553 mV, VDD_SRCH); mutants 90.0% of 30 and 75.0% of
+20 in control logic.
+
+top_whole5 (monal_pe, whole run, layout top_run24)
+--------------------------------------------------
+
+``signoff run signoff/monal_pe.toml -j 8 --record --out build/signoff/monal_pe``
+on the top built from the committed files, with the partition of
+part_whole3 (25 minutes)::
+
+    PASS  antenna      1 of 1 items passed, 236 s
+    PASS  electrical   28 of 28 items passed, 328 s
+    PASS  slack        69 of 69 items passed, 331 s
+    PASS  clocks       33 of 33 items passed, 526 s
+    PASS  lvs          13 of 13 items passed, 1080 s
+    PASS  drc          3 of 3 items passed, 1101 s
+    PASS  ir           3 of 3 items passed, 1236 s
+    PASS  mutants      2 of 2 items passed, 1428 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: ... die_area_um2=7.7152e+06 power_mw=262.05 period_ns=8 setup_slack_ns=0.13604 hold_slack_ns=0.1147
+    SIGNOFF PASS monal_pe: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Worst static drop 0.719% (8.63 mV, VDD) at 262.0 mW; mutants 86.7% of 30
+and 85.0% of 20 in control logic; clock skew 1.036 ns at the slow corner,
+including the later clock of the map read capture registers; the bench
+took 52 s in all.
+
+Burn-down of the rebuilt layouts
+--------------------------------
+
+The layouts rebuilt with the flow's parasitics at the kit's values
+(part_run23, top_run24) failed no class at sign-off, so no fix was needed
+in this pass:
+
+===========================  ===================  ===================
+Class                        part_whole3          top_whole5
+===========================  ===================  ===================
+Setup                        +1.344 ns            +0.136 ns
+Hold                         +0.082 ns            +0.115 ns
+Slew, capacitance, fanout    19 of 19             28 of 28
+Antennas                     pass                 pass
+Router DRC                   0 (flow)             0 (flow)
+Static drop                  0.046%               0.719%
+Deck DRC                     3 of 3               3 of 3, main rules
+LVS                          10 of 10             13 of 13
+===========================  ===================  ===================
+
+Before the floorplan change, top_run23 reached the same classes clean in
+the flow, after 10 min 48 s of detailed routing (runs/top_congestion.rst);
+it was not signed off. The own checks' miss is the partition view's hold at
+14 pins (runs/partition_view.rst).
