@@ -182,7 +182,7 @@ clean:
 LEVELS := search_partition monal_pe
 level_results = build/$(1)/results/ihp-sg13g2/$(1)/base
 level_results_reports = build/$(1)/reports/ihp-sg13g2/$(1)/base
-.PHONY: maps handoff
+.PHONY: maps
 maps:
 	$(MAKE) DESIGN=search_partition finish
 	$(MAKE) DESIGN=monal_pe finish
@@ -204,25 +204,18 @@ sources:
 	  --out signoff/search_partition_sources.toml
 
 # Hand-off to chip integration: GDS, abstract, timing models, netlists,
-# parasitics, constraints, power intent and the maps, for the top and the
-# partition that it holds.
-HANDOFF_DIR := build/handoff
-handoff: maps
+# parasitics, constraints, power intent and the maps of the top and the
+# partition that it holds, gathered into build/handoff and each read back
+# as integration reads it (scripts/handoff.mk, runs/handoff.rst).
+.PHONY: handoff
+handoff:
 	$(MAKE) DESIGN=search_partition views
 	$(MAKE) DESIGN=monal_pe views
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc upf maps)
-	$(foreach level,$(LEVELS),cp $(call level_results,$(level))/6_final.gds $(HANDOFF_DIR)/gds/$(level).gds && \
-	  cp build/$(level)/views/$(level).lef $(HANDOFF_DIR)/lef/ && cp build/$(level)/views/$(level)_*.lib $(HANDOFF_DIR)/lib/ && \
-	  cp $(call level_results,$(level))/6_final.v $(HANDOFF_DIR)/netlist/$(level).v && \
-	  cp $(call level_results,$(level))/6_final.spef $(HANDOFF_DIR)/spef/$(level).spef &&) true
-	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
-	cp constraints/monal_pe.upf $(HANDOFF_DIR)/upf/
-	cp doc/maps/*.rst $(HANDOFF_DIR)/maps/
-	@ls -R $(HANDOFF_DIR)
+	$(MAKE) handoff_views handoff_check
 
 include scripts/ci.mk
 include scripts/compare.mk
+include scripts/handoff.mk
 -include tools/scan_shift.mk
 -include tools/netlist_sim.mk
 -include tools/layout_checks.mk

@@ -1,0 +1,63 @@
+# SDC of one mode of a level, read on its routed netlist at the slow corner
+
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set failures {}
+
+proc fail {text} {
+  lappend ::failures $text
+  puts "HANDOFF SDC FAIL $::level $::mode: $text"
+}
+
+proc quiet {what command} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $command} error]
+  set messages [string trim [sta::redirect_string_end]]
+  if {$status} {
+    fail "$what: $error"
+    return 0
+  }
+  if {$messages ne ""} {
+    set lines [split $messages "\n"]
+    fail "$what: [llength $lines] messages, first: [lindex $lines 0]"
+    foreach line [lrange $lines 1 9] {
+      puts "  $line"
+    }
+  }
+  return 1
+}
+
+set loaded [quiet "design" {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $::env(NETLIST)
+  link_design $level
+  read_spef $::env(SPEF)
+}]
+if {!$loaded} {
+  exit 1
+}
+
+# The port budgets of the constraints are taken at the register nearest the
+# mean clock arrival, as in the routed sessions of the flow.
+set ::clock_tree_built 1
+if {![quiet "read_sdc $::env(SDC)" {read_sdc $::env(SDC)}]} {
+  exit 1
+}
+set_propagated_clock [all_clocks]
+
+set clocks [lmap clock [all_clocks] {format "%s %.1f ns" [get_name $clock] [get_property $clock period]}]
+if {![llength $clocks]} {
+  fail "no clock defined"
+}
+set inputs [llength [all_inputs]]
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+puts "$level $mode: $::env(SDC), clocks [join $clocks {, }], $inputs input ports"
+foreach line [lrange [regexp -all -inline -line {^.*\S.*$} $unconstrained] 0 9] {
+  puts "  check_setup: $line"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "HANDOFF SDC PASS $level $mode"
