@@ -371,15 +371,21 @@ section Registers.
 Hand-off
 --------
 
-``make handoff`` collects into ``build/handoff`` the GDS, abstract LEF,
-slow, typical and fast Liberty views, netlist and SPEF of both levels, the
-constraints of every mode, the power intent and the maps. The Liberty views
-model func only (``test_mode`` and ``scan_en`` at 0). They carry an output
-load but no driving cell, and their delay arcs carry no derate, so the chip
-applies its own drivers and derates. They are written from
-``constraints/monal_pe_views.sdc``. The maps are regenerated with
-``make maps`` and the sign-off feed points with ``make sources`` after every
-build.
+``make handoff`` collects into ``build/handoff`` and reads back, as
+integration will read them, the GDS, abstract LEF, slow, typical and fast
+Liberty views, netlist, SPEF at each corner and one SDC a mode of both
+levels, the power intent and the pin and tap maps (runs/handoff.rst). The
+Liberty views model func only (``test_mode`` and ``scan_en`` at 0). They
+carry an output load but no driving cell, their delay arcs carry no derate,
+and their setup and hold arcs carry the 5% derates of the data and clock
+paths inside (runs/partition_view.rst), so the chip applies its own drivers
+and derates to delay arcs only. They are written from
+``constraints/monal_pe_views.sdc`` and ``constraints/search_partition_views.sdc``.
+The netlists hold the antenna diodes, which the SPEF names. The hand-off's
+power intent names the netlist's isolation net (``_00416_``, high while
+clamped), since the RTL's ``clamp_pass`` does not survive synthesis; the
+committed file keeps the RTL's name. Every SDC sources the sign-off
+command's helper ``/opt/signoff/sdc.tcl`` for the port budgets.
 
 
 Not covered
