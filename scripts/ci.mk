@@ -47,7 +47,7 @@ ci-monal_pe: ci-search_partition
 .PHONY: ci-own
 ci: ci-own
 ci-own: ci-monal_pe
-	$(MAKE) -k supplies flat_timing utilization scan_shift netlist_xcheck netlist_bist netlist_power
+	$(MAKE) -k supplies flat_timing utilization scan_shift netlist_xcheck netlist_bist netlist_power handoff
 
 # Whole sign-off of every level, partition first, from a clean checkout.
 # It runs outside CI; its failures are the next work.
@@ -57,4 +57,4 @@ signoff:
 	$(MAKE) DESIGN=monal_pe finish
 	signoff run signoff/search_partition.toml -j $(NUM_CORES) --out build/signoff/search_partition
 	signoff run signoff/monal_pe.toml -j $(NUM_CORES) --out build/signoff/monal_pe
-	$(MAKE) -k layout_checks scan_shift netlist_xcheck netlist_bist netlist_power
+	$(MAKE) -k layout_checks scan_shift netlist_xcheck netlist_bist netlist_power handoff sdf_sim compare_boundary
