@@ -55,8 +55,9 @@ netlist_bist:
 # SRAMs with random words. Each partition copy loses every register and bank
 # word while VDD_SRCH is off (tb/gate/search_partition_power_x.sv), so the
 # partitions are the only source of unknown values. Each run goes once a
-# seed, which also seeds the bench. POWER_PLUSARGS takes the plusargs of the
-# failure demonstrations.
+# seed, which also seeds the bench. On one thread a netlist run of
+# power_search takes about 40 minutes and one of power nearly two hours.
+# POWER_PLUSARGS takes the plusargs of the failure demonstrations.
 POWER_SEEDS ?= 1 2 3
 POWER_PLUSARGS ?=
 power_targets = $(foreach seed,$(POWER_SEEDS),$(foreach run,$(POWER_RUNS),$(1)_power_$(run)_seed$(seed)))
@@ -90,13 +91,14 @@ endef
 
 netlist_power_%: SIM_FOLDER = $(XSIM_DIR)/netlist_power/seed$(SIM_SEED)
 netlist_power_%: SIM_NAMES = netlist
-netlist_power_%: SIM_DESIGN = $(POPPY_NETLIST) -initreg random:$(SIM_SEED) rtl/monal_pkg.sv +define+XMON_NETLIST
+netlist_power_%: SIM_TIMEOUT = 10800
+netlist_power_%: SIM_DESIGN = $(POPPY_NETLIST) --build-threads $(SIM_THREADS) -initreg random:$(SIM_SEED) rtl/monal_pkg.sv +define+XMON_NETLIST
 netlist_power_%:
 	$(power_run)
 
 rtl_power_%: SIM_FOLDER = $(XSIM_DIR)/rtl_power/seed$(SIM_SEED)
 rtl_power_%: SIM_NAMES = rtl
-rtl_power_%: SIM_DESIGN = $(POPPY_SIM) --x-initial 0 $(SIM_RTL_FILES)
+rtl_power_%: SIM_DESIGN = $(POPPY_SIM) --build-threads $(SIM_THREADS) --x-initial 0 $(SIM_RTL_FILES)
 rtl_power_%:
 	$(power_run)
 
