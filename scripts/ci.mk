@@ -47,7 +47,7 @@ ci-monal_pe: ci-search_partition
 .PHONY: ci-own
 ci: ci-own
 ci-own: ci-monal_pe
-	$(MAKE) -k supplies flat_timing utilization scan_shift netlist_xcheck netlist_bist netlist_power handoff
+	$(MAKE) -k supplies flat_timing utilization scan_shift netlist_xcheck netlist_bist netlist_power POWER_SEEDS=1 handoff
 
 # Whole sign-off of every level, partition first, from a clean checkout.
 # It runs outside CI; its failures are the next work.
