@@ -219,6 +219,7 @@ include scripts/handoff.mk
 -include tools/scan_shift.mk
 -include tools/netlist_sim.mk
 -include tools/layout_checks.mk
+-include tools/sdf_sim.mk
 
 # The README's picture of the routed top, scaled from the final image.
 .PHONY: picture

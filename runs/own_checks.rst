@@ -70,17 +70,239 @@ Four-state simulation of the final netlist
 
 Before the RTL fixes of this pass, netlist_xcheck failed on the RESULT
 registers and netlist_power on the supply fault (doc/design_review.rst, last
-section).
+section). netlist_power has since been run again with the partitions' state
+lost while off, on the rebuilt netlists (next section).
+
+Power cycles with the partition state lost
+------------------------------------------
+
+While VDD_SRCH is off, each of the four partition copies loses its state.
+Every one of its 4,253 registers and 1,024 bank words becomes unknown, and
+so do its outputs (``tb/gate/search_partition_power_x.sv``, bound into
+``search_partition``). A kit flop is made unknown through its model's
+notifier, because a forced output would go back to the stored value on
+release. Its reset pin is held unknown while the supply is off, so a
+partition reset held through the cycle takes hold only when the supply
+returns, as on silicon. The state is scrambled again at every clock or reset
+edge that a copy sees while off and once more when power-good returns, and
+the copies' own assertions are off in between. Each change of VDD_SRCH is
+logged with the count of each copy, and the run fails if a copy kept a
+register or a word::
+
+    POWERX NOTE 414268000: VDD_SRCH on, unknown in u_part0 to u_part3: registers
+        4253 4253 4253 4253 of 4253, bank words 1024 1024 1024 1024 of 1024
+    POWERX NOTE 414348000: partition reset released, registers still unknown
+        4022 4022 4022 4022 of 4253
+    POWERX NOTE 428484000: VDD_SRCH off, unknown in u_part0 to u_part3: registers
+        4253 4253 4253 4253 of 4253, bank words 1024 1024 1024 1024 of 1024
+
+The runs were ``make -f tools/netlist_sim.mk netlist_power POWER_SEEDS=N
+SIM_THREADS=1`` for seeds 1, 2 and 3, on the netlists of part_run23 and
+top_run23 (power1), with the logs in ``build/gate_sim/netlist_power/seedN``. All six passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Power cycles
+     - Changes of VDD_SRCH checked
+     - Registers unknown at each reset release, each copy
+     - XMON samples
+     - Seeds 1, 2, 3
+   * - power_search
+     - 8
+     - 17
+     - 4,022 of 4,253
+     - 200,996
+     - BENCH, POWERX and XMON PASS
+   * - power (supply fault, 16-template search on the rebroadcast map)
+     - 3
+     - 8
+     - 4,022 of 4,253
+     - 284,766
+     - BENCH, POWERX and XMON PASS
+
+At the reset release the 79 registers with a reset and 152 loaded during
+the reset hold have values. The others stay unknown until the search
+writes them, and XMON found no unknown always-on register or output in any
+run. The seed sets the netlist's start state, the always-on SRAM words and
+the through-bus traffic. The three seeds' logs differ only in the seed line.
+A seed took 2 h 20 min on one thread, about 40 minutes for power_search
+and 100 for power.
+
+The check was seen to fail with the map banks made unknown again at the
+first window after each power-up, as if the rebroadcast had been skipped
+(``+powerx_skip_map``)::
+
+    make -f tools/netlist_sim.mk netlist_power_power_seed1 POWER_SEEDS=1 SIM_THREADS=1 \
+        XSIM_DIR=build/gate_sim/demo_skip_map POWER_PLUSARGS=+powerx_skip_map
+
+    XMON FAIL 369576000: always-on register u_search.held_score[0] was known and became unknown
+    BENCH FAIL 467948000: search after the first power-up: RESULT_0_A 0x80000000, expected 0x85d40009
+
+It also fails on the RTL with the registers made unknown again when the
+partition reset is released, as if it had been withheld
+(``+powerx_withhold_reset``, folder ``build/gate_sim/demo_withhold_reset``)::
+
+    XMON FAIL 356198000: always-on register u_fetch.ready_q[0] has a reset and is unknown
+    BENCH FAIL 685388000: search after the first power-up: IRQ_STATUS 0x00 lacks 0x02 after 40000 cycles
+
+The count fails in turn when a register is left out of the loss. With the
+lane accumulators taken out of the RTL run's list
+(``build/gate_sim/demo_kept_register``)::
+
+    POWERX FAIL 1: VDD_SRCH off at the start: u_part0 kept 768 registers and 0 bank words
+
+The RTL runs (``make -f tools/netlist_sim.mk rtl_power``, logs in
+``build/gate_sim/rtl_power/seedN``) end in POWERX PASS and XMON PASS with the
+same counts, but fail on one bench line at time 0::
+
+    BENCH FAIL 0: east outputs changed while axil_aclk was low (now 00000000000)
+
+That failure does not involve the partitions. The RTL runs start every
+register at 0, which changes the east outputs at time 0, and the kit clock
+gate's first output change at time 0 counts as a falling edge of axil_aclk,
+which arms the check. The netlist runs start from random register states
+and do not show it.
+
+Test with layout delays
+-----------------------
+
+The scan shift and the memory BIST were run on the final netlists of both
+levels, first at zero delay and then with the layout's delays at the slow
+and the fast corner. The results below are from run sdf2 (``make sdf_sim``
+on part_run23 and top_run24, the signed-off layouts); run sdf1 on
+part_run23 and top_run23 gave the same results.
+At zero delay ``scan_shift`` passes every chain (24 chains of the top, 1,484
+shifts, and the partition's 4) and ``netlist_bist`` ends in BENCH PASS (run
+folders ``build/sdf_sim/zero/scan`` and ``build/sdf_sim/zero/gate_sim``).
+
+The runs with delays are ``make sdf_sim``. The router
+writes one SDF a level and corner from the final database
+(``scripts/write_sdf.tcl``): the corner's Liberty, the functional constraints
+with scan left free, and wires extracted at the kit's via resistances and
+scaled by the corner's capacitance factor, as ``corner_spef.tcl`` does for
+the views. The slow corner simulates the late values of its file and the
+fast corner the early ones. Before the simulation the files are adjusted
+(``tb/gate/sdf_prepare.py``):
+
+- The top's file times each partition copy as one cell of its Liberty view.
+  Those cells are dropped, and every copy (``u_part0`` to ``u_part3``) runs
+  the partition's netlist with the partition's own file.
+- The simulator applies a wire delay at the load pin only, so the 652 wires
+  that cross a copy's pins are written again from driver to load, with the
+  two levels' parts added.
+- The kit's SRAM Liberty has no read arc from the BIST clock, and the model
+  then returns BIST reads 1 ns after the clock instead of about 5.2 ns at the
+  slow corner. Each SRAM gets its functional read arcs for the BIST clock
+  too, since both pins are on the same clock net.
+- Wires to the antenna diodes, which 6_final.v leaves out, and to the
+  level's own output ports are dropped, so the simulator must apply every
+  entry left, and the verdict checks that it does (``tb/gate/sdf_check.py``).
+
+Every timing check puts an unknown on the flop that fails it and is written
+to a report. A run passes with the bench's pass line and no violation after
+its first clock period. The scan shift runs at the bench's 40 ns, the
+period of the shift constraints, and the BIST at 8 ns with the pixel clock at
+its constrained 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Result
+     - Timing violations
+   * - scan_search_partition_slow
+     - slow
+     - PASS scan shift: 4 chains, 1,320 shifts
+     - none
+   * - scan_search_partition_fast
+     - fast
+     - PASS scan shift: 4 chains, 1,320 shifts
+     - none
+   * - scan_monal_pe_slow
+     - slow
+     - PASS scan shift: 24 chains, 1,484 shifts
+     - none
+   * - scan_monal_pe_fast
+     - fast
+     - PASS scan shift: 24 chains, 1,484 shifts
+     - none
+   * - bist_slow
+     - slow
+     - BENCH PASS, all 21 SRAMs run
+     - none after 8 ns, 1,103 at the first edge
+   * - bist_fast
+     - fast
+     - BENCH PASS, all 21 SRAMs run
+     - none
+
+The run folders are ``build/sdf_sim/RUN``, with the SDF in
+``build/sdf_sim/sdf`` and the adjusted files in ``build/sdf_sim/sim``. The
+whole set took 20 minutes, of which the BIST took 9 minutes at the slow
+corner and 7.5 at the fast one.
+
+Two matters of the benches came up. The bench modules drive the design's
+inputs 1 ns after the clock edge at the pin, while the constraints time
+those inputs from the mean clock arrival at the top's registers, which is
+2.04 ns at the slow corner (0.93 ns fast). At the slow corner the registers
+therefore took the new value at the same edge: without the change below the
+BIST failed on the through bus from 388 ns on, with 2,355 setup violations
+on the through-bus registers in its first 20 us
+(``build/sdf_sim/bist_slow_no_input_delay``). The memory-port, through-bus
+and pixel inputs now get their clock's mean arrival added to their wire
+(core_clk 2.04 and 0.93 ns, pix_clk 0.61 and 0.27 ns), which puts the
+bench's change 1 ns after that arrival, inside the constraints' 0.2 to 4.0 ns.
+The AXI4-Lite manager runs on the forwarded clock and gets no delay.
+
+The scan bench sets its clock to 0 in an initial block at time 0. With the
+delays annotated, its stimulus took that first change from unknown as a
+falling edge, the word sent before the loop was overwritten, and every chain
+lost its first bit (``FAIL scan shift: 4 of 4 chains wrong``,
+``build/sdf_sim/race/scan_search_partition_slow.log``). The bench now sets the
+clock's start value in its declaration (``logic clk = 1'b0``), which makes
+no event at time 0.
+
+The verdict was seen to fail on bad inputs. The BIST at the slow corner with
+a 5 ns clock stopped at the limit of 20,000 timing violations, 19,550 of
+them after its first period (``build/sdf_sim/fail_period``). The top's scan
+shift on the router's files as written passes the bench, but fails the
+verdict on 715 wires and 116 cell arcs of the top and 134 wires in each copy
+that the simulator left unapplied (``build/sdf_sim/fail_raw_sdf``).
+
+Not checked, or checked only in part:
+
+- Violations before the end of the first clock period are counted apart.
+  At the slow corner there are 1,103 setup violations, all at the first
+  clock edge (5.7 to 6.2 ns) on partition registers without a reset (lane
+  sums, FIFO entries), where the settling from the unknown start meets that
+  edge. There are none at the fast corner.
+- At the slow corner the simulator reports one pair of negative check limits
+  on each of the 21 SRAMs that it cannot realize with delayed signals. How it
+  then times that pair is not stated in its help.
+- The SDF holds no on-chip variation derate and no clock uncertainty, so
+  the margins are wider than in static timing.
+- The wires to the level's own outputs are left out (at most 0.11 ns at the
+  top), and so is test_mode's wire into the partitions, which has no load
+  inside them.
+- Only the BIST run of the bench is simulated with delays, with one seed.
 
 Weaknesses
 ----------
 
 - The scan shift runs at zero delay with all clocks in phase; setup and hold
   of the shift paths are left to the shift mode's timing.
-- The four-state runs use one seed. After the first power-up, partition
-  registers without a reset keep their values across power cycles; only the
-  outputs and the banks are made unknown. The kit's SRAM model does not
-  corrupt memory on an unknown enable.
+- netlist_xcheck and netlist_bist use one seed. The power runs' seeds change
+  the start state but not the sequence, so the power cycles come at the same
+  times in each. No run loses VDD_SRCH while a search is running: the power
+  run's supply fault comes after its search and refine have ended.
+- The partition state is lost at the instant power-good changes, not over
+  the ramp of the supply. The kit's SRAM model does not corrupt memory on
+  an unknown enable, which matters only while a copy is powered, since the
+  banks are unknown while it is off.
+- The RTL power runs take the partition's register names from its netlist,
+  so a register that synthesis removed would keep its value there.
 - Flat timing extracts with the kit's via resistances and scales the
   capacitance by the corner's factor, as sign-off does, but with the
   nominal rules only: the kit's rules have no max or min RC corner.

@@ -13,7 +13,8 @@ module scan_shift_tb;
   int cycles;
   int seed;
 
-  logic clk;
+  // Starts at 0 so that no X-to-0 change at time 0 reads as a falling edge.
+  logic clk = 1'b0;
   logic scan_en;
   logic test_mode;
   logic [CHAIN_COUNT-1:0] scan_in;
@@ -107,7 +108,6 @@ module scan_shift_tb;
   // Every clock of the shift mode runs at the same 40 ns, so the pixel clock
   // of the top is tied to clk.
   initial begin
-    clk = 1'b0;
     forever #(PERIOD / 2) clk = ~clk;
   end
 
