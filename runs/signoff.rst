@@ -299,3 +299,25 @@ Before the floorplan change, top_run23 reached the same classes clean in
 the flow, after 10 min 48 s of detailed routing (runs/top_congestion.rst);
 it was not signed off. The own checks' miss is the partition view's hold at
 14 pins (runs/partition_view.rst).
+
+Release 1.0 (part_release1, top_release1)
+-----------------------------------------
+
+``signoff run signoff/LEVEL.toml -j 8 --release`` at both levels, after the
+whole runs above had recorded their figures, on the same layouts
+(part_run23, top_run24)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS search_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 880 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS monal_pe: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's release took 23 minutes and the top's 20. Every figure lay
+within 2% of ``runs/signoff.csv``. The stage inputs of both layouts hash the
+same at the tagged commit as when they were built, so ``make`` rebuilds
+nothing there.
