@@ -98,7 +98,14 @@ register or a word::
 
 The runs were ``make -f tools/netlist_sim.mk netlist_power POWER_SEEDS=N
 SIM_THREADS=1`` for seeds 1, 2 and 3, on the netlists of part_run23 and
-top_run23 (power1), with the logs in ``build/gate_sim/netlist_power/seedN``. All six passed:
+top_run23 (power1), with the logs in ``build/gate_sim/netlist_power/seedN``. All six passed.
+On the signed-off netlists (part_run23 and top_run24, run power2, ``make
+netlist_power POWER_SEEDS=N SIM_THREADS=4`` for N = 1, 2, 3 side by side,
+logs in ``build/gate_sim_final/netlist_power/seedN``) power_search passed
+from all three seeds with the same counts as below (29 minutes each); the
+power runs had reached the last power-on of their eight supply changes with
+every count as below, but had not ended when this record was written, so
+their verdict on top_run24 is not recorded. power1's results:
 
 .. list-table::
    :header-rows: 1
