@@ -278,7 +278,9 @@ If the chip must take VDD_SRCH away on its own, or the rail fails, the switch
 must lower ``srch_pwr_good`` while the rail is still above the cells'
 functional limit, since that fall is what closes the clamps. The sequencer
 then lowers ``srch_pwr_req``, clears POWER.on and stays OFF until software
-asks again. ``srch_pwr_good`` must not pulse low while the rail is good. A
+asks again. A search running at that moment is abandoned without
+search_done or refine_done, and the RESULT registers keep the last refine;
+software starts the search again after the next power-up. ``srch_pwr_good`` must not pulse low while the rail is good. A
 pulse too short for the synchronizer closes the clamps for its length without
 the sequencer seeing it, and a score or BIST result crossing the clamps then
 is lost unnoticed.

@@ -487,7 +487,10 @@ Power
   through WAIT_OFF to OFF (IRQ power_off). It stays OFF until software writes
   POWER.on = 1 again, because the chip may have removed the supply on
   purpose. A broadcast cut by the loss is abandoned, and the next
-  power-up broadcasts the map again from its first word.
+  power-up broadcasts the map again from its first word. A search cut by
+  the loss is abandoned too: STATUS.search_busy clears once the template
+  bursts already asked for have returned, neither search_done nor
+  refine_done follows, and the RESULT registers keep the last refine.
 
 Memory BIST
   BIST is accepted only when capture, chamfer, broadcast, search, refine and
