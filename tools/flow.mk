@@ -38,8 +38,10 @@ endef
 CTS_CLUSTER_SIZE := $(shell sed -n 's/^export CTS_CLUSTER_SIZE *= *//p' $(FLOW_CONFIG))
 LAYOUT_CTS_ARGS := $(if $(CTS_CLUSTER_SIZE),-sink_clustering_size $(CTS_CLUSTER_SIZE)) -max_skew 0.15 -max_slew 0.15
 
-# layout stages of OpenROAD-flow-scripts, run by laypnr
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# layout stages of OpenROAD-flow-scripts, run by laypnr. The stages named in
+# one call depend on each other's files without saying so, so they run one
+# after another (-j1) even under a parallel make.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(BUILD_DIR) \
   PROJECT_ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) CTS_ARGS="$(LAYOUT_CTS_ARGS)"
