@@ -211,7 +211,8 @@ sources:
 handoff:
 	$(MAKE) DESIGN=search_partition views
 	$(MAKE) DESIGN=monal_pe views
-	$(MAKE) handoff_views handoff_check
+	$(MAKE) handoff_views
+	$(MAKE) handoff_check
 
 include scripts/ci.mk
 include scripts/compare.mk
