@@ -236,3 +236,14 @@ fixed in the RTL:
   so a collapsing supply reached ``u_fetch`` and ``u_search`` through them.
   Power-good now closes the clamps directly, ahead of the synchronizer. The
   power-cycle simulation of the netlist covers it.
+
+Reading the hand-off views found a fault in the top's power grid, fixed in
+its tap script:
+
+* The VSS and VDD_SRCH taps lay in the ring's middle and inner TopMetal2
+  rows, behind the VDD row, and the three middle taps stood at one place
+  along the edge. TopMetal2 is the kit's top metal and the abstract blocks
+  every layer below it, so a chip strap could reach only the VDD taps. Each
+  tap now runs from its own row out to the die edge through a cut in the
+  outer rows, and the taps of one edge stand apart. The grid, DRC and LVS
+  checks of the top's sign-off and its static drop at the taps cover it.

@@ -65,12 +65,16 @@ block has no level shifters.
 The three nets run in a ring around the core, on TopMetal1 along the west and
 east sides and on TopMetal2 along the north and south sides, each 10 um wide
 with 2 um between them. VDD is the outer row, VSS the middle one and VDD_SRCH
-the inner one. Each net has six supply pins, its taps, which are 20 um
-pieces of its TopMetal2 row. On each of the north and south edges a net has
-one tap over the west side of the ring, one at the middle of the spine and one
-over the east side. The three nets' middle taps thus stand at the same place
-along the edge, one ring row apart, and their corner taps are offset by one
-row. The tap places are in ``doc/maps/monal_pe_taps.rst``.
+the inner one. Each net has six supply pins, its taps: TopMetal2 pieces
+20 um wide that run from the net's own ring row straight out to the die
+edge, three on the north edge and three on the south. The outer rows are
+cut 3 um clear of each tap that passes them, so every tap meets the edge
+alone and a chip strap of its net, run north-south on TopMetal2 up to the
+edge, lands on it without crossing another net. On each edge the nine taps
+stand in three groups: near the west corner, at the middle of the spine and
+near the east corner, with VDD nearest the corner. The
+tap places are in ``doc/maps/monal_pe_taps.rst``, and they are the same on
+both edges.
 
 The chip is expected to bring one strap of the tap's own net to every one of
 the 18 taps. Inside the block, the corner taps feed the ring's TopMetal1 sides
@@ -80,7 +84,8 @@ Sign-off's static drop takes the middle of each tap as an ideal source
 (``signoff/monal_pe_sources.toml``), so the chip's straps must deliver the
 full supply at every tap. The abstract view blocks every layer up to
 TopMetal2 over the whole die (``flow/common/write_views.tcl``), so the tap
-shapes are the only place where the chip can connect.
+shapes are the only place where the chip can connect, and its straps must
+end at the die edge.
 
 The partitions are fed only from inside the block. The top's TopMetal2 combs
 land on the partitions' TopMetal1 straps (``doc/maps/search_partition_taps.rst``),
@@ -395,10 +400,6 @@ Not covered
 
 The project does not define the following.
 
-- How the chip's straps reach the VSS and VDD_SRCH taps. They lie inside the
-  VDD ring row, the three middle taps share one place along the edge, and
-  TopMetal2 is the kit's top metal, so a strap on it can reach only the VDD
-  row from outside the die.
 - Strap widths, the current each tap may carry, and the chip's share of the
   static drop up to the taps. The block's budget of 1.0% (top) and 0.6%
   (partition) assumes ideal sources at the taps.

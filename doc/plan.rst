@@ -582,6 +582,16 @@ VDD, VDD_SRCH and VSS each enter at six TopMetal2 taps, three on the north
 edge and three on the south, where the chip's straps cross. Only these taps
 are supply pins, and their places are published in the tap map.
 
+The three nets share TopMetal2 in the ring's north and south rows, so a tap
+of an inner row could be reached from outside only across the outer rows.
+Each tap therefore runs from its own row out to the die edge, and the outer
+rows are cut 3 um clear of it. The taps of one edge stand in three groups,
+near each corner and at the middle of the spine. Within a group the taps
+are 45 um apart, moved along the edge where needed so that no cut takes a
+via of the outer rows, and a piece of an outer row left between two cuts
+without a via is removed. A cut costs its row little, because each row is
+fed along its length by the straps that land on it.
+
 Inside a partition the grid is Metal5 stripes, which also cross the SRAMs'
 Metal4 supply pins, and vertical TopMetal1 straps, which are the partition's
 supply pins. Over a partition the top owns only TopMetal2, which is
