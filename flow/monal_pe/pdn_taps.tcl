@@ -60,15 +60,15 @@ proc spans_meet {a0 a1 b0 b1} {
   expr {$a0 < $b1 && $b0 < $a1}
 }
 
-# A tap's place: the free spot nearest the wanted centre, searched outwards,
-# whose gap in the outer rings holds none of their vias and keeps clear of
-# the taps already placed on that side.
-proc tap_place {wanted lower upper outer_vias taken} {
+# A tap's place: the free spot nearest the wanted centre, searched outwards
+# (both ways, or one way only), whose gap in the outer rings holds none of
+# their vias and keeps clear of the taps already placed on that side.
+proc tap_place {wanted lower upper outer_vias taken {ways {1 -1}}} {
   set tap_length $::tap_length
   set clearance $::tap_clearance
   set step $::tap_step
   for {set k 0} {$k < 2000} {incr k} {
-    foreach sign {1 -1} {
+    foreach sign $ways {
       set x0 [expr {$wanted - $tap_length / 2 + $sign * $k * $step}]
       set x1 [expr {$x0 + $tap_length}]
       set g0 [expr {$x0 - $clearance}]
@@ -104,10 +104,17 @@ foreach entry $nets {
   $bterm setSpecial
 }
 
-# wanted centres: the corners of each ring and the middle of the spine, a
-# little apart for each ring
+# Wanted centres: the corners of each ring, a little apart for each ring,
+# and the middle of the spine. In the middle the VDD tap stands at the
+# centre, between the spine's straps, and the inner taps go just outside the
+# span of the outer rings' spine vias, VSS east and VDD_SRCH west, so that
+# no cut parts a ring's spine vias from its own middle tap.
 set spine_middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set apart [expr {round(45.0 * $dbu)}]
+set spine_reach [expr {round(300.0 * $dbu)}]
+proc spine_vias {vias middle reach} {
+  lmap via $vias { expr {abs([lindex $via 0] - $middle) < $reach ? $via : [continue]} }
+}
 set tap_map {}
 foreach side {north south} {
   set taken {}
@@ -124,9 +131,19 @@ foreach side {north south} {
     for {set outer 0} {$outer < $ring} {incr outer} {
       lappend outer_vias {*}[ring_vias [lindex $nets $outer 2] $side]
     }
-    set centres [list [expr {$wire_x0 + $tap_length / 2 + $ring * $apart}] \
-      [expr {$spine_middle + ($ring - 1) * $apart}] \
-      [expr {$wire_x1 - $tap_length / 2 - $ring * $apart}]]
+    set west [expr {$wire_x0 + $tap_length / 2 + $ring * $apart}]
+    set east [expr {$wire_x1 - $tap_length / 2 - $ring * $apart}]
+    set middle_ways {1 -1}
+    set middle $spine_middle
+    set middle_vias [spine_vias $outer_vias $spine_middle $spine_reach]
+    if {[llength $middle_vias] && $ring % 2 == 1} {
+      set middle [expr {[tcl::mathfunc::max {*}[lmap via $middle_vias {lindex $via 1}]] + $clearance + $tap_length / 2}]
+      set middle_ways {1}
+    } elseif {[llength $middle_vias] && $ring > 0} {
+      set middle [expr {[tcl::mathfunc::min {*}[lmap via $middle_vias {lindex $via 0}]] - $clearance - $tap_length / 2}]
+      set middle_ways {-1}
+    }
+    set centres [list [list $west {1 -1}] [list $middle $middle_ways] [list $east {1 -1}]]
     if {$side eq "south"} {
       set y0 [$die yMin]
       set y1 $wire_y1
@@ -137,8 +154,9 @@ foreach side {north south} {
 
     set bterm [$block findBTerm $name]
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach centre $centres {
-      lassign [tap_place $centre $wire_x0 $wire_x1 $outer_vias $taken] x0 x1
+    foreach wanted $centres {
+      lassign $wanted centre ways
+      lassign [tap_place $centre $wire_x0 $wire_x1 $outer_vias $taken $ways] x0 x1
       lappend taken [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
 
       # the tap itself, from the ring side to the die edge
