@@ -273,3 +273,48 @@ signoff.rst.
      - same as top_run24
      - n/a
      - slack 69 of 69, electrical 28 of 28, clocks 33 of 33, skew 1.036 ns
+   * - top_run25 (taps run out to the die edge through cuts in the outer rings; first arrangement)
+     - monal_pe
+     - GDS
+     - +0.135 (func slow, flow)
+     - 0
+     - +0.102 (func fast, flow)
+     - 8,580 over derated capacity
+     - 0 (router)
+     - runs/supplies.rst; the middle taps' cuts parted the east spine straps from the VDD tap
+   * - top_taps1 (sign-off of top_run25 from a second checkout: grid, routing, antenna, power, ir, drc, lvs)
+     - monal_pe
+     - GDS
+     - not run
+     - not run
+     - not run
+     - n/a
+     - grid 9 of 9, routing 6 of 6
+     - VDD drop 1.143% against the top's 1%; drc, lvs and levels failed because that checkout did not find the partition's sign-off (runs/supplies.rst)
+   * - top_run26 (middle VDD tap back at the spine's centre, VSS and VDD_SRCH taps outside the spine's vias)
+     - monal_pe
+     - GDS
+     - +0.096 (func slow, flow)
+     - 0
+     - +0.101 (func fast, flow)
+     - 8,663 over derated capacity
+     - 0 (router)
+     - flat timing setup +0.135, hold +0.035; same boundary misses as top_run24
+   * - part_trial24 (part_run23 with the input buffers at their pins and a hold ECO; second checkout)
+     - search_partition
+     - GDS
+     - +0.848 (func slow, flow)
+     - 0
+     - +0.112 (func fast, flow, after the ECO; -0.020 before)
+     - n/a
+     - 0 (router)
+     - input pin capacitance 0.138 to 0.008 pF on map_wr_data[3]; not adopted (runs/partition_view.rst)
+   * - top_trial27 (top_run26's files on part_trial24's views; second checkout)
+     - monal_pe
+     - GDS
+     - -0.199 (func slow, flat)
+     - -0.228
+     - +0.105 (func fast, flat)
+     - not judged
+     - not judged
+     - boundary PASS (largest view gain +0.002 ns); the shift-mode hold ECO's delay cells broke a func path
