@@ -16,7 +16,9 @@ wrote every view, and 17 of the 18 checks passed: the power intent failed on
 its isolation signal. Since then the hand-off's power intent is written for
 the netlist (``scripts/handoff_upf.py``, below), and handoff3 on the same
 layouts passed all 18 checks (``HANDOFF PASS: 18 checks of build/handoff``)
-in 2 min 23 s at 4 threads.
+in 2 min 23 s at 4 threads. handoff4 (``make handoff``) on part_run23 and
+top_run26, whose supply taps reach the die edge, passed all 18 checks as
+well; the LEF check compared the 18 tap shapes of the top with its DEF.
 
 What each check reads
 ---------------------

@@ -5,7 +5,12 @@ These are the project's checks of what the sign-off command does not judge,
 run with ``make supplies flat_timing utilization scan_shift netlist_xcheck
 netlist_bist netlist_power`` on the layouts of top_run22 and the partition of
 part_whole2 (run own_checks22; own_checks15 before it, on top_run15). Each was seen to fail on a bad input, as the
-commit that added it records. All passed.
+commit that added it records. All passed. On the release 1.1 layouts
+(part_run23 and top_run26, run own_checks26) flat timing, supplies,
+utilization, scan shift, X after reset and BIST pass again: flat setup
++0.135 ns in func at the slow corner and hold +0.035 ns at the fast one,
+utilization 53.5% and 67.7%, 24 chains of the top and 4 of the partition
+intact.
 
 Flat timing
 -----------
@@ -161,16 +166,15 @@ lane accumulators taken out of the RTL run's list
     POWERX FAIL 1: VDD_SRCH off at the start: u_part0 kept 768 registers and 0 bank words
 
 The RTL runs (``make -f tools/netlist_sim.mk rtl_power``, logs in
-``build/gate_sim/rtl_power/seedN``) end in POWERX PASS and XMON PASS with the
-same counts, but fail on one bench line at time 0::
+``build/gate_sim/rtl_power/seedN``) used to fail on one bench line at time 0::
 
     BENCH FAIL 0: east outputs changed while axil_aclk was low (now 00000000000)
 
-That failure does not involve the partitions. The RTL runs start every
-register at 0, which changes the east outputs at time 0, and the kit clock
-gate's first output change at time 0 counts as a falling edge of axil_aclk,
-which arms the check. The netlist runs start from random register states
-and do not show it.
+The RTL runs start every register at 0, so the east outputs change at time
+0, and the clock's start value counted as a falling edge of axil_aclk, which
+armed the check. The bench now arms it only after time 0, and the RTL runs
+of power and power_search pass from seeds 1, 2 and 3 (12 s each). CI runs
+them on every landing; the netlist runs stay in ``make signoff``.
 
 Test with layout delays
 -----------------------
@@ -178,8 +182,10 @@ Test with layout delays
 The scan shift and the memory BIST were run on the final netlists of both
 levels, first at zero delay and then with the layout's delays at the slow
 and the fast corner. The results below are from run sdf2 (``make sdf_sim``
-on part_run23 and top_run24, the signed-off layouts); run sdf1 on
-part_run23 and top_run23 gave the same results.
+on part_run23 and top_run24); run sdf1 on part_run23 and top_run23 and run
+sdf3 on the release 1.1 layouts (part_run23 and top_run26) gave the same
+verdicts (``PASS sdf_sim``: scan of both levels and BIST, each at the slow
+and the fast corner).
 At zero delay ``scan_shift`` passes every chain (24 chains of the top, 1,484
 shifts, and the partition's 4) and ``netlist_bist`` ends in BENCH PASS (run
 folders ``build/sdf_sim/zero/scan`` and ``build/sdf_sim/zero/gate_sim``).

@@ -16,38 +16,43 @@ measured drop times 1.25.
    :header-rows: 1
 
    * - Rail
-     - Top (top_whole5)
-     - Partition (part_whole3)
+     - Top (top_whole7)
+     - Partition (part_whole4)
      - Sum at the workload
      - Sum at 1.25 times the workload
      - Limit
    * - VDD
-     - 8.630 mV
+     - 8.600 mV
      - not on VDD
-     - 8.630 mV, 0.719%
-     - 10.79 mV, 0.899%
+     - 8.600 mV, 0.717%
+     - 10.75 mV, 0.896%
      - 2%
    * - VDD_SRCH
-     - 7.698 mV
+     - 10.100 mV
      - 0.553 mV
-     - 8.251 mV, 0.688%
-     - 10.31 mV, 0.860%
+     - 10.653 mV, 0.888%
+     - 13.32 mV, 1.110%
      - 2%
    * - VSS
-     - 8.502 mV
+     - 9.340 mV
      - 0.394 mV
-     - 8.896 mV, 0.741%
-     - 11.12 mV, 0.927%
+     - 9.734 mV, 0.811%
+     - 12.17 mV, 1.014%
      - 2%
 
-Power in the window: 262.0 mW for the top with its four partitions at
-50.08 mW each (top_whole5, part_whole3). ``make ir_sum`` on the two runs'
+Power in the window: 262.05 mW for the top with its four partitions at
+50.08 mW each (top_whole7, part_whole4). ``make ir_sum`` on the two runs'
 ``ir`` folders (limit 1.6% at the workload, which is 2% at 1.25 times)::
 
     net          top mV  partition mV   sum mV   sum %
-    VDD_SRCH      7.700         0.553    8.253   0.688
-    VSS           8.500         0.394    8.894   0.741
+    VDD_SRCH     10.100         0.553   10.653   0.888
+    VSS           9.340         0.394    9.734   0.811
     IR SUM PASS
+
+The taps now at the die edge (below) feed VDD_SRCH and VSS from further
+along the edge than before, which raised the top's drop on VDD_SRCH from
+7.70 mV and on VSS from 8.50 mV (top_whole5, taps inside the ring rows);
+VDD stayed at 8.6 mV.
 
 ``make ir_sum`` adds only the nets that both levels carry; VDD is the top's
 alone, and its drop above is read from the top run's ``VDD.voltage.csv``.
@@ -56,7 +61,7 @@ Connections
 -----------
 
 The supply check (``make supplies``, ``scripts/check_supplies.py``, on
-top_run24 and part_run23) reads every instance's supply pins in both final
+top_run24 and part_run23, and again on top_run26) reads every instance's supply pins in both final
 DEFs::
 
     level      cells                  power     ground     count
@@ -77,10 +82,35 @@ It reads DEF connections, not drawn rails. Sign-off's LVS of the top's GDS
 (top_whole5) compares 100,068 instances, 49,787 nets and 530 ports with
 0 opens, 0 shorts and 0 port faults, with the partition checked at its edge
 (``macro/search_partition: 0 faults at the macro's edge``) and inside by its
-own run (part_whole3, LVS 10 of 10). Sign-off's ``grid`` check passes at
-both levels (9 of 9, 7 of 7): every supply pin is on a supply net, and each
-net is in one piece and can be fed from outside.
+own run (part_whole3, LVS 10 of 10). With the taps at the die edge the LVS
+passes again (top_whole7, 13 of 13, the partition inside by part_whole4),
+and so does the ``grid`` check at both levels (9 of 9, 7 of 7): every supply
+pin is on a supply net, and each net is in one piece and can be fed from
+outside.
 
-A chip strap can reach only the outer ring's taps as drawn: the three nets'
-taps on each edge lie in concentric ring sides on TopMetal2, the kit's top
-metal, and the abstract LEF blocks TopMetal1 under them. This is open.
+Taps at the die edge
+--------------------
+
+Up to top_run24 each net's taps were 20 um pieces of its own ring row on
+TopMetal2, VDD outermost, then VSS and VDD_SRCH, and the three middle taps
+stood at one place along the edge. TopMetal2 is the kit's top metal and the
+abstract blocks every layer below it, so a chip strap arriving at the edge
+could reach only the VDD taps. Since top_run25 every tap runs from its own
+row out to the die edge, and the outer rows are cut 3 um clear of it
+(``flow/monal_pe/pdn_taps.tcl``). A piece of an outer row left between two
+cuts without a via is removed.
+
+The first arrangement (top_run25) put the middle taps side by side at the
+spine's centre. Its VSS and VDD_SRCH cuts parted the VDD row's east spine
+straps from the middle VDD tap, and sign-off read 1.143% (13.7 mV) of VDD
+drop at the spine's south end, against the top's 1.0% (top_taps1)::
+
+    FAIL  ir           2 of 3 items passed, 3020 s
+            fail drop/VDD: 1.143 % (at most 1), 13.7 mV at rebuffer7889 (1584.85, 354.988)
+
+In top_run26 the middle VDD tap is back at the spine's centre, between its
+straps, and the VSS and VDD_SRCH middle taps stand just outside the span of
+the outer rows' spine vias (VSS east, VDD_SRCH west), so no cut parts a row
+from its middle tap. The corner groups keep VDD nearest the corner. The
+router and sign-off's grid check pass on both (grid 9 of 9), and the drop
+is in the table above.
