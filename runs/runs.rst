@@ -318,3 +318,30 @@ signoff.rst.
      - not judged
      - not judged
      - boundary PASS (largest view gain +0.002 ns); the shift-mode hold ECO's delay cells broke a func path
+   * - part_whole4 (whole sign-off; layout part_run23, rebuilt unchanged)
+     - search_partition
+     - GDS
+     - +1.344
+     - 0
+     - +0.082
+     - n/a
+     - 0
+     - SIGNOFF PASS, 29 passed; drop 0.046%
+   * - top_whole6 (whole sign-off; layout top_run26; stopped)
+     - monal_pe
+     - GDS
+     - slack 69 of 69 passed
+     - 0
+     - passed
+     - n/a
+     - not reported
+     - lvs and levels failed before part_whole4 covered the partition's new GDS; ir passed
+   * - top_whole7 (whole sign-off; layout top_run26)
+     - monal_pe
+     - GDS
+     - +0.136
+     - 0
+     - +0.115
+     - n/a
+     - 0, main rules
+     - SIGNOFF PASS, 30 passed; drop 0.843% (VDD_SRCH); 262.05 mW

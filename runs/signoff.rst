@@ -321,3 +321,47 @@ The partition's release took 23 minutes and the top's 20. Every figure lay
 within 2% of ``runs/signoff.csv``. The stage inputs of both layouts hash the
 same at the tagged commit as when they were built, so ``make`` rebuilds
 nothing there.
+
+Release 1.1 layouts (part_whole4, top_whole7)
+---------------------------------------------
+
+The top's supply taps were moved out to the die edge (top_run26,
+runs/supplies.rst). The partition's stages had been rebuilt meanwhile from
+the same inputs under a changed make include, which gives the same views
+and figures but a new GDS file, so the partition was signed off again
+first, with ``signoff run signoff/search_partition.toml -j 8 --record --out
+build/signoff/search_partition`` (part_whole4, 27 minutes)::
+
+    PASS  drc          3 of 3 items passed, 1069 s
+    PASS  mutants      2 of 2 items passed, 1262 s
+    PASS  ir           2 of 2 items passed, 1630 s
+    figures: ... die_area_um2=1.3052e+06 ... power_mw=50.08 period_ns=8 setup_slack_ns=1.344 hold_slack_ns=0.081562
+    SIGNOFF PASS search_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal part_whole3's: static drop 0.046%, mutants 90.0% of 30
+and 75.0% of 20 in control logic.
+
+A first whole run of the top on top_run26 (top_whole6) was stopped after
+its LVS and levels checks had failed because the partition's GDS was not
+yet covered by a run of its own (``nothing shows that this macro is
+clean``); every check that had reported before that passed, the static
+drop included. The top was then run whole again after part_whole4 with
+``signoff run signoff/monal_pe.toml -j 8 --record --out build/signoff/monal_pe``
+(top_whole7, 29 minutes)::
+
+    PASS  slack        69 of 69 items passed, 351 s
+    PASS  clocks       33 of 33 items passed, 742 s
+    PASS  lvs          13 of 13 items passed, 1320 s
+    PASS  ir           3 of 3 items passed, 1325 s
+    PASS  drc          3 of 3 items passed, 1375 s
+    PASS  mutants      2 of 2 items passed, 1707 s
+    figures: ... die_area_um2=7.7152e+06 ... power_mw=262.05 period_ns=8 setup_slack_ns=0.13604 hold_slack_ns=0.1147
+    SIGNOFF PASS monal_pe: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup, hold and power equal top_whole5's, since the taps lie outside the
+core and the rest of the layout was rebuilt unchanged. The worst static
+drop is now 0.843% (10.1 mV, VDD_SRCH), against 0.719% before; mutants
+86.7% of 30 and 85.0% of 20 in control logic, with the bench's new supply
+fault during a search; the bench took 63 s in all (52 s before, the new
+fault adds a search and a power-up).
+
