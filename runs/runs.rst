@@ -345,3 +345,21 @@ signoff.rst.
      - n/a
      - 0, main rules
      - SIGNOFF PASS, 30 passed; drop 0.843% (VDD_SRCH); 262.05 mW
+   * - part_release2 (release sign-off; layout part_run23)
+     - search_partition
+     - GDS
+     - +1.344
+     - 0
+     - +0.082
+     - n/a
+     - 0
+     - SIGNOFF PASS, 30 passed, record 17 of 17
+   * - top_release2 (release sign-off; layout top_run26)
+     - monal_pe
+     - GDS
+     - +0.136
+     - 0
+     - +0.115
+     - n/a
+     - 0, main rules
+     - SIGNOFF PASS, 31 passed, record 18 of 18; release 1.1

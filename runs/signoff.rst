@@ -365,3 +365,24 @@ drop is now 0.843% (10.1 mV, VDD_SRCH), against 0.719% before; mutants
 fault during a search; the bench took 63 s in all (52 s before, the new
 fault adds a search and a power-up).
 
+
+Release 1.1 (part_release2, top_release2)
+-----------------------------------------
+
+``signoff run signoff/LEVEL.toml -j 8 --release`` at both levels, after
+part_whole4 and top_whole7 had recorded their figures, on the same layouts
+(part_run23, top_run26)::
+
+    PASS  drc          3 of 3 items passed, 366 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS search_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 1135 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS monal_pe: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's release took 27 minutes and the top's 25, side by side with
+the gate-level power-cycle runs.
