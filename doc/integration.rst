@@ -100,7 +100,7 @@ power state table has two states, ``run`` (both on) and ``search_off``
 
 The block's power on the peak window of the workload and its static drop at
 the taps are recorded with the whole sign-off runs in ``runs/signoff.rst``
-(top_whole4 for the block, part_whole2 for one partition).
+(top_whole7 for the block, part_whole4 for one partition).
 
 
 Clocks

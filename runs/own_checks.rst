@@ -104,13 +104,20 @@ register or a word::
 The runs were ``make -f tools/netlist_sim.mk netlist_power POWER_SEEDS=N
 SIM_THREADS=1`` for seeds 1, 2 and 3, on the netlists of part_run23 and
 top_run23 (power1), with the logs in ``build/gate_sim/netlist_power/seedN``. All six passed.
-On the signed-off netlists (part_run23 and top_run24, run power2, ``make
-netlist_power POWER_SEEDS=N SIM_THREADS=4`` for N = 1, 2, 3 side by side,
-logs in ``build/gate_sim_final/netlist_power/seedN``) power_search passed
-from all three seeds with the same counts as below (29 minutes each); the
-power runs had reached the last power-on of their eight supply changes with
-every count as below, but had not ended when this record was written, so
-their verdict on top_run24 is not recorded. power1's results:
+On part_run23 and top_run24 (power2) power_search passed from all three
+seeds, and the power runs had not ended when that release was recorded.
+
+Since then the power run also cuts the supply while a 16-template search
+runs, at a point that the seed sets (1,265 cycles into the search for
+seed 1, 955 for seed 2, 1,489 for seed 3), and checks that the search is
+abandoned without search_done or refine_done, that the RESULT registers
+keep the last refine, and that the next power-up rebroadcasts the map for a
+16-template search that matches the model. The idle times between the
+cycles are drawn from the seed as well. On the release 1.1 netlists
+(part_run23 and top_run26, run power5, ``make -f tools/netlist_sim.mk
+netlist_power POWER_SEEDS=N POWER_RUNS="power power_search"
+XSIM_DIR=build/gate_sim_power5 SIM_THREADS=2`` for N = 1, 2, 3 side by
+side) the results are:
 
 .. list-table::
    :header-rows: 1
@@ -119,28 +126,38 @@ their verdict on top_run24 is not recorded. power1's results:
      - Power cycles
      - Changes of VDD_SRCH checked
      - Registers unknown at each reset release, each copy
-     - XMON samples
-     - Seeds 1, 2, 3
+     - XMON samples (seeds 1, 2, 3)
+     - Verdict
+   * - power (supply fault during a search, supply fault when idle,
+       16-template searches on the rebroadcast map)
+     - 4
+     - 10
+     - 4,022 of 4,253
+     - 317,771; 317,130; 318,694
+     - BENCH, POWERX and XMON PASS, every seed
    * - power_search
      - 8
      - 17
      - 4,022 of 4,253
-     - 200,996
-     - BENCH, POWERX and XMON PASS
-   * - power (supply fault, 16-template search on the rebroadcast map)
-     - 3
-     - 8
-     - 4,022 of 4,253
-     - 284,766
-     - BENCH, POWERX and XMON PASS
+     - 200,996 each
+     - BENCH, POWERX and XMON PASS, every seed
+
+``netlist_power PASS`` ended each seed's make. A gate-level seed of power
+took about 2 h at two threads and one of power_search about 40 minutes. The same runs on the RTL
+(``make -f tools/netlist_sim.mk rtl_power``) give the same counts in 12 s a
+run and a seed.
+
+The new check was seen to fail on the RTL with the search's abort turned
+off (``running && abort`` made false in a copy of ``top_search.sv``)::
+
+    BENCH FAIL 1084268000: search abandoned after the supply fault: STATUS bit 7 not 0 after 2000 cycles (0x00000294)
+    BENCH FAIL 1182028000: search after the fault during a search: RESULT_1_A 0x8420000a, expected 0x85da0009
 
 At the reset release the 79 registers with a reset and 152 loaded during
 the reset hold have values. The others stay unknown until the search
 writes them, and XMON found no unknown always-on register or output in any
 run. The seed sets the netlist's start state, the always-on SRAM words and
-the through-bus traffic. The three seeds' logs differ only in the seed line.
-A seed took 2 h 20 min on one thread, about 40 minutes for power_search
-and 100 for power.
+the through-bus traffic.
 
 The check was seen to fail with the map banks made unknown again at the
 first window after each power-up, as if the rebroadcast had been skipped
