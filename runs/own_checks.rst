@@ -7,10 +7,23 @@ netlist_bist netlist_power`` on the layouts of top_run22 and the partition of
 part_whole2 (run own_checks22; own_checks15 before it, on top_run15). Each was seen to fail on a bad input, as the
 commit that added it records. All passed. On the release 1.1 layouts
 (part_run23 and top_run26, run own_checks26) flat timing, supplies,
-utilization, scan shift, X after reset and BIST pass again: flat setup
-+0.135 ns in func at the slow corner and hold +0.035 ns at the fast one,
-utilization 53.5% and 67.7%, 24 chains of the top and 4 of the partition
-intact.
+utilization, scan shift, X after reset and BIST pass again: utilization
+53.5% and 67.7%, 24 chains of the top and 4 of the partition intact. The
+flat setup figure first given here for own_checks26, +0.135 ns, was the
+flow's slack of top_run25, copied in error. Flat timing run again on a
+rebuild of part_run23 and top_run26 from commit 86c63c4 (own_checks27,
+``make flat_timing``) reads::
+
+    func slow setup 0.096 tns 0.000 hold 0.171 hold_tns 0.000
+    func fast setup 2.188 tns 0.000 hold 0.035 hold_tns 0.000
+    srch_off slow setup 0.096 tns 0.000 hold 0.317 hold_tns 0.000
+    srch_off fast setup 2.188 tns 0.000 hold 0.101 hold_tns 0.000
+    shift slow setup 5.299 tns 0.000 hold 0.171 hold_tns 0.000
+    shift fast setup 6.670 tns 0.000 hold 0.035 hold_tns 0.000
+    FLAT TIMING PASS
+
+so release 1.1 has flat setup +0.096 ns (func and srch_off at the slow
+corner) and hold +0.035 ns (fast corner).
 
 Flat timing
 -----------

@@ -299,7 +299,7 @@ signoff.rst.
      - +0.101 (func fast, flow)
      - 8,663 over derated capacity
      - 0 (router)
-     - flat timing setup +0.135, hold +0.035; same boundary misses as top_run24
+     - flat timing setup +0.096, hold +0.035 (own_checks27); same boundary misses as top_run24
    * - part_trial24 (part_run23 with the input buffers at their pins and a hold ECO; second checkout)
      - search_partition
      - GDS
