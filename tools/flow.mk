@@ -79,6 +79,26 @@ define run_eco
 	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/$(DESIGN)/$(1) > $(LOG_DIR)/$(basename $(3)).log 2>&1
 endef
 
+# Hold ECO of a routed level in every mode at both corners (input and
+# output database), run by laypnr
+define run_eco_hold
+	cd $(RESULTS_DIR) && env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODES="$(ECO_MODES)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SLOW_LIBS="$(KIT_SLOW_LIB) $(SRAM_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIB) $(SRAM_FAST_LIBS)" \
+	  RC_TCL=$(PLATFORM_RC_TCL) EXTRACTION_RULES=$(PLATFORM_RCX_RULES) FILL_CELLS="$(FILL_CELLS)" \
+	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/common/eco_hold.tcl > $(LOG_DIR)/$(basename $(2)).log 2>&1
+endef
+
+# Timing of the ECO's result in one mode at one corner (mode, corner, wire
+# capacitance factor, libraries), run by laypnr; fails on negative slack
+define run_eco_check
+	cd $(RESULTS_DIR) && env CHECK_DB=5_5_eco_hold.odb CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_C_UNIT=$(3) \
+	  CHECK_LIBS="$(4)" ECO_MODES="$(ECO_MODES)" CHECK_REPORT=$(REPORTS_DIR)/5_6_check_$(1)_$(2).rpt \
+	  RC_TCL=$(PLATFORM_RC_TCL) EXTRACTION_RULES=$(PLATFORM_RCX_RULES) \
+	  $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/common/eco_check.tcl \
+	  > $(LOG_DIR)/5_6_check_$(1)_$(2).log 2>&1; status=$$?; head -n 1 $(REPORTS_DIR)/5_6_check_$(1)_$(2).rpt; test $$status -eq 0
+endef
+
 # Timing view of one corner (name, libraries) from a saved stage, each in a
 # session of its own. The first call also writes the abstract LEF. Where the
 # level has derates for its views' checks, the view is written again with

@@ -33,7 +33,6 @@ flop_list = python3 tb/gate/flop_list.py --netlist $(TOP_NETLIST) --kit $(KIT_CE
 verdict = python3 tb/gate/check_sim.py --name $(2) --log $(1)/$(2).log --status $$status
 
 .PHONY: netlist_xcheck rtl_xcheck netlist_bist netlist_power rtl_power
-.NOTPARALLEL: netlist_power rtl_power
 
 netlist_xcheck rtl_xcheck: SIM_FOLDER = $(XSIM_DIR)/$@
 netlist_xcheck: SIM_DESIGN = $(POPPY_NETLIST)
@@ -57,6 +56,8 @@ netlist_bist:
 # partitions are the only source of unknown values. Each run goes once a
 # seed, which also seeds the bench. On one thread a netlist run of
 # power_search takes about 40 minutes and one of power nearly two hours.
+# Every run and seed has a folder of its own, so that make -j runs them side
+# by side, each on one core for the simulation.
 # POWER_PLUSARGS takes the plusargs of the failure demonstrations.
 POWER_SEEDS ?= 1 2 3
 POWER_PLUSARGS ?=
@@ -89,14 +90,14 @@ define power_run
 	$(call verdict,$(SIM_FOLDER),$@) --expect "BENCH PASS" --expect "XMON PASS" --expect "POWERX PASS"
 endef
 
-netlist_power_%: SIM_FOLDER = $(XSIM_DIR)/netlist_power/seed$(SIM_SEED)
+netlist_power_%: SIM_FOLDER = $(XSIM_DIR)/netlist_power/$(SIM_TEST)_seed$(SIM_SEED)
 netlist_power_%: SIM_NAMES = netlist
 netlist_power_%: SIM_TIMEOUT = 10800
 netlist_power_%: SIM_DESIGN = $(POPPY_NETLIST) --build-threads $(SIM_THREADS) -initreg random:$(SIM_SEED) rtl/monal_pkg.sv +define+XMON_NETLIST
 netlist_power_%:
 	$(power_run)
 
-rtl_power_%: SIM_FOLDER = $(XSIM_DIR)/rtl_power/seed$(SIM_SEED)
+rtl_power_%: SIM_FOLDER = $(XSIM_DIR)/rtl_power/$(SIM_TEST)_seed$(SIM_SEED)
 rtl_power_%: SIM_NAMES = rtl
 rtl_power_%: SIM_DESIGN = $(POPPY_SIM) --build-threads $(SIM_THREADS) --x-initial 0 $(SIM_RTL_FILES)
 rtl_power_%:
