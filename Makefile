@@ -29,8 +29,10 @@ FLOORPLAN_INPUTS := tools/flow.mk $(FLOW_CONFIG) $(FUNC_SDC) $(LEVEL_VIEWS) $(so
 PLACE_INPUTS := $(sort $(wildcard flow/$(DESIGN)/pins*.tcl flow/$(DESIGN)/place*.tcl))
 CTS_INPUTS := $(sort $(wildcard flow/$(DESIGN)/cts*.tcl))
 ROUTE_INPUTS := $(sort $(wildcard flow/$(DESIGN)/route*.tcl tools/route*.tcl))
-ECO_INPUTS := $(sort $(wildcard flow/$(DESIGN)/eco*.tcl))
-FINISH_AFTER := $(if $(ECO_INPUTS),eco,route)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+ECO_INPUTS := $(sort $(wildcard flow/$(DESIGN)/eco*.tcl)) flow/common/eco_hold.tcl flow/common/eco_check.tcl \
+  $(SIGNOFF_CONFIG) $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
+FINISH_AFTER := eco
 VIEW_SDC := constraints/$(DESIGN)_views.sdc
 VIEWS_INPUTS := $(VIEW_SDC) $(wildcard constraints/$(DESIGN)_view_derates.sdc) flow/common/write_views.tcl \
   flow/common/corner_spef.tcl flow/common/layer_rc.tcl scripts/merge_view_checks.py
@@ -126,15 +128,26 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
 	$(call report_timing,5_route,routed)
 	touch $@
 
-# ECO on the routed database, for a level that has one: setup and limits
-# at the slow corner in func, then hold at the fast corner in shift. The routed
+# ECO on the routed database: setup and limits at the slow corner in func
+# where the level has a script for it, then hold at the fast corner in every
+# mode with setup kept at the slow one, then each mode at each corner timed
+# on its own, which stops the build on any negative slack. The routed
 # database is kept as 5_3_routed.odb, and the ECO's result becomes the
 # 5_route.odb that the finish stage reads.
+ECO_MODES := $(shell python3 -c 'import tomllib; modes = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["mode"]; \
+  print(" ".join("%s {%s} {%s}" % (mode["name"], " ".join("$(ROOT)/" + sdc for sdc in mode["sdc"]), \
+  " ".join(key + " " + value for key, value in mode.get("vars", {}).items())) for mode in modes))')
+ECO_MODE_NAMES := $(shell python3 -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["mode"]))')
+ECO_SETUP_MARGIN := $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' $(FLOW_CONFIG))
+ECO_HOLD_MARGIN := 0.08
 $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash
 	test -f $(RESULTS_DIR)/5_3_routed.odb || cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_3_routed.odb
-	rm -f $(RESULTS_DIR)/5_4_eco* $(RESULTS_DIR)/5_5_eco* $(LOG_DIR)/5_4_eco* $(LOG_DIR)/5_5_eco*
-	$(call run_eco,eco.tcl,5_3_routed.odb,5_4_eco.odb,$(FUNC_SDC),slow,1.12)
-	$(call run_eco,eco_hold.tcl,5_4_eco.odb,5_5_eco_hold.odb,constraints/$(DESIGN)_shift.sdc,fast,0.88)
+	rm -f $(RESULTS_DIR)/5_4_eco* $(RESULTS_DIR)/5_5_eco* $(LOG_DIR)/5_4_eco* $(LOG_DIR)/5_5_eco* $(REPORTS_DIR)/5_6_check*
+	$(if $(wildcard flow/$(DESIGN)/eco.tcl),$(call run_eco,eco.tcl,5_3_routed.odb,5_4_eco.odb,$(FUNC_SDC),slow,1.12), \
+	  cp $(RESULTS_DIR)/5_3_routed.odb $(RESULTS_DIR)/5_4_eco.odb)
+	$(call run_eco_hold,5_4_eco.odb,5_5_eco_hold.odb)
+	$(foreach mode,$(ECO_MODE_NAMES),$(call run_eco_check,$(mode),slow,1.12,$(KIT_SLOW_LIB) $(SRAM_SLOW_LIBS)) &&) true
+	$(foreach mode,$(ECO_MODE_NAMES),$(call run_eco_check,$(mode),fast,0.88,$(KIT_FAST_LIB) $(SRAM_FAST_LIBS)) &&) true
 	cp $(RESULTS_DIR)/5_5_eco_hold.odb $(RESULTS_DIR)/5_route.odb
 	$(call write_def,5_route)
 	$(call report_timing,5_5_eco_hold,routed)
