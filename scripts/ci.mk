@@ -54,11 +54,17 @@ ci-own: ci-monal_pe
 	$(MAKE) -k supplies flat_timing utilization scan_shift netlist_xcheck netlist_bist rtl_power handoff
 
 # Whole sign-off of every level, partition first, from a clean checkout.
-# It runs outside CI; its failures are the next work.
-.PHONY: signoff
+# It runs outside CI; its failures are the next work. The six power-cycle
+# runs of the final netlist (two runs, three seeds, about two hours for the
+# longest) go side by side with the two sign-off runs, one after the other,
+# which keeps 8 cores for sign-off and one core a simulation on 16.
+.PHONY: signoff signoff_levels
 signoff:
 	$(MAKE) DESIGN=search_partition finish views
 	$(MAKE) DESIGN=monal_pe finish
+	$(MAKE) -j 7 -k signoff_levels netlist_power
+	$(MAKE) -k layout_checks scan_shift netlist_xcheck netlist_bist handoff sdf_sim compare_boundary
+
+signoff_levels:
 	signoff run signoff/search_partition.toml -j $(NUM_CORES) --out build/signoff/search_partition
 	signoff run signoff/monal_pe.toml -j $(NUM_CORES) --out build/signoff/monal_pe
-	$(MAKE) -k layout_checks scan_shift netlist_xcheck netlist_bist netlist_power handoff sdf_sim compare_boundary
