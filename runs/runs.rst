@@ -363,3 +363,39 @@ signoff.rst.
      - n/a
      - 0, main rules
      - SIGNOFF PASS, 31 passed, record 18 of 18; release 1.1
+   * - own_checks27 (flat timing of part_run23 and top_run26 rebuilt from 86c63c4)
+     - both
+     - GDS
+     - +0.096 (func and srch_off slow, flat)
+     - 0
+     - +0.035 (fast, flat)
+     - n/a
+     - n/a
+     - corrects the +0.135 ns given for own_checks26 (runs/own_checks.rst)
+   * - part_run24 (input buffers at their pins; hold ECO in every mode with setup kept)
+     - search_partition
+     - GDS
+     - +1.218 (func slow, ECO check)
+     - 0
+     - +0.118 (fast, ECO check; -0.003 before, 527 cells)
+     - 209 over derated capacity
+     - 0 (router)
+     - map_wr_data[3] pin 0.0064 pF in the slow view (runs/partition_view.rst, runs/hold_eco.rst)
+   * - top_run27 (top on part_run24's views; hold ECO in every mode with setup kept)
+     - monal_pe
+     - GDS
+     - +0.051 (func and srch_off slow, ECO check)
+     - 0
+     - +0.100 (fast, ECO check; -0.159 in shift before, 303 cells)
+     - 17,508 over derated capacity
+     - 0 (router)
+     - flat timing setup +0.051, hold +0.100; compare_boundary PASS, largest view gain +0.002 ns
+   * - top_trial28 (the old shift-only hold ECO on top_run27's ECO input)
+     - monal_pe
+     - ECO
+     - +0.050 (func slow)
+     - 0
+     - +0.100 (shift fast, 280 cells)
+     - n/a
+     - 0 (router)
+     - 8 held_data D endpoints taken below the 0.3 ns margin, worst 0.165 ns from 1.325 (runs/hold_eco.rst)

@@ -18,10 +18,11 @@ for each corner:
    net over its capacitance or slew limit, read with 3% more again, takes the
    next drive strength of its kind; then ``repair_timing -setup`` resizes
    cells only, and the touched nets are routed again incrementally.
-2. ``flow/monal_pe/eco_hold.tcl``, shift at the fast corner (0.88). Hold
-   buffers for the capture paths from the pixel FIFO to the core flops,
-   which the functional flow never repairs because the two clocks are
-   asynchronous there.
+2. ``flow/common/eco_hold.tcl``, hold at the fast corner in every mode with
+   setup kept at the slow one (runs/hold_eco.rst; until top_run26 this pass
+   read shift at the fast corner only). It mends the capture paths from the
+   pixel FIFO to the core flops, which the functional flow never repairs
+   because the two clocks are asynchronous there.
 
 Both passes take under a minute each and end with no router violations.
 
