@@ -67,6 +67,7 @@ report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
 set source [open $report]
 set block [ord::get_db_block]
 set drivers {}
+set driver_pins [dict create]
 set far_loads [dict create]
 foreach line [split [read $source] "\n"] {
   if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name term]} {
@@ -78,6 +79,10 @@ foreach line [split [read $source] "\n"] {
       set driver [[$sink getInst] getName]
       if {$driver ni $drivers} {
         lappend drivers $driver
+      }
+      set driver_pin [[$sink getMTerm] getName]
+      if {![dict exists $driver_pins $driver] || $driver_pin ni [dict get $driver_pins $driver]} {
+        dict lappend driver_pins $driver $driver_pin
       }
       if {[$iterm isInputSignal] && (![dict exists $far_loads $driver] || $iterm ni [dict get $far_loads $driver])} {
         dict lappend far_loads $driver $iterm
@@ -116,46 +121,50 @@ foreach name $drivers {
     puts "ECO upsized $name from $master to $stronger"
     continue
   }
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output [$iterm getNet]
+  # A macro has many outputs: each one over a limit is taken on its own.
+  foreach pin_name [dict get $driver_pins $name] {
+    set output [[$inst findITerm $pin_name] getNet]
+    if {[$output isDoNotTouch]} {
+      utl::error FLW 964 "$name/$pin_name breaks a limit and neither it nor its output net may be changed"
     }
-  }
-  if {$output eq "" || [$output isDoNotTouch]} {
-    utl::error FLW 964 "$name breaks a limit and neither it nor its output net may be changed"
-  }
-  lassign [$inst getLocation] x y
-  if {[dict exists $far_loads $name]} {
-    set loads [dict get $far_loads $name]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $loads {
-      lassign [$load getAvgXY] ok load_x load_y
-      set sum_x [expr {$sum_x + $load_x}]
-      set sum_y [expr {$sum_y + $load_y}]
+    lassign [[$inst findITerm $pin_name] getAvgXY] ok x y
+    set loads {}
+    if {[dict exists $far_loads $name]} {
+      foreach load [dict get $far_loads $name] {
+        if {[$load getNet] == $output} {
+          lappend loads $load
+        }
+      }
     }
-    set count [llength $loads]
-    set mid_x [expr {($x + $sum_x / $count) / 2.0 / $dbu}]
-    set mid_y [expr {($y + $sum_y / $count) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_4 \
-      -load_pins [lmap load $loads {get_pins [[$load getInst] getName]/[[$load getMTerm] getName]}] \
-      -location [list $mid_x $mid_y] -buffer_name eco_repeater -net_name eco_net
-    puts [format "ECO repeated %s (%s) for %d loads at (%.1f, %.1f)" $name $master $count $mid_x $mid_y]
-    continue
-  }
-  # the buffer takes every load of the net, so that a driver not to be
-  # touched stays as it is
-  set loads {}
-  foreach sink [$output getITerms] {
-    if {[$sink isInputSignal]} {
-      lappend loads [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    if {[llength $loads]} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads {
+        lassign [$load getAvgXY] ok load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+      }
+      set count [llength $loads]
+      set mid_x [expr {($x + $sum_x / $count) / 2.0 / $dbu}]
+      set mid_y [expr {($y + $sum_y / $count) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell sg13g2_buf_4 \
+        -load_pins [lmap load $loads {get_pins [[$load getInst] getName]/[[$load getMTerm] getName]}] \
+        -location [list $mid_x $mid_y] -buffer_name eco_repeater -net_name eco_net
+      puts [format "ECO repeated %s/%s (%s) for %d loads at (%.1f, %.1f)" $name $pin_name $master $count $mid_x $mid_y]
+      continue
     }
+    # the buffer takes every load of the net, so that a driver not to be
+    # touched stays as it is
+    foreach sink [$output getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend loads [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_buffer -net_name eco_net
+    puts "ECO buffered $name/$pin_name ($master)"
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_buffer -net_name eco_net
-  puts "ECO buffered $name ($master)"
 }
 
 # Every signal port keeps a buffer of its own, which sign-off asks for and
