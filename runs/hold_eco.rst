@@ -87,7 +87,7 @@ the three databases with the stage's check session:
    * - Delay cells and buffers added
      - 
      - 280
-     - 303
+     - 305
 
 The new ECO still puts delay on the ``held_data`` D pins, but stops at the
 margin on each. Its checks after the ECO (top_run27)::

@@ -386,10 +386,10 @@ signoff.rst.
      - GDS
      - +0.051 (func and srch_off slow, ECO check)
      - 0
-     - +0.100 (fast, ECO check; -0.159 in shift before, 303 cells)
+     - +0.100 (fast, ECO check; -0.159 in shift before, 305 cells)
      - 17,508 over derated capacity
      - 0 (router)
-     - flat timing setup +0.051, hold +0.100; compare_boundary PASS, largest view gain +0.002 ns
+     - flat timing setup +0.051, hold +0.100; compare_boundary PASS, largest view gain +0.002 ns; rerun with the limit fix for macro outputs (runs/top_eco.rst)
    * - top_trial28 (the old shift-only hold ECO on top_run27's ECO input)
      - monal_pe
      - ECO
@@ -399,3 +399,21 @@ signoff.rst.
      - n/a
      - 0 (router)
      - 8 held_data D endpoints taken below the 0.3 ns margin, worst 0.165 ns from 1.325 (runs/hold_eco.rst)
+   * - top_check27, top_check27b (sign-off slack and electrical; layout top_run27)
+     - monal_pe
+     - GDS
+     - +0.191
+     - 0
+     - +0.109
+     - n/a
+     - n/a
+     - electrical failed on A_DOUT[13] at 65.04 fF before the ECO's macro-output fix, passed after (28 of 28)
+   * - part_check24 (sign-off slack and electrical; layout part_run24)
+     - search_partition
+     - GDS
+     - +1.398
+     - 0
+     - +0.146
+     - n/a
+     - n/a
+     - slack 42 of 42, electrical 19 of 19

@@ -26,6 +26,14 @@ for each corner:
 
 Both passes take under a minute each and end with no router violations.
 
+A macro drives many nets, and the first pass used to buffer whichever of
+its outputs came last rather than the one over its limit. On top_run27 the
+map SRAMs' ``A_DOUT[12]`` and ``A_DOUT[56]`` were over, the buffers went
+elsewhere, and sign-off's electrical check failed on
+``u_image.u_map_odd.g_512x64.u_macro/A_DOUT[13]`` at 65.04 fF against 64
+(top_check27, shift at the slow corner). Each output over its limit now
+gets its own buffer, and the check passes (top_check27b, 28 of 28).
+
 Reading the new layouts also showed that repairs had put VDD buffers on 62
 of the 116 partition outputs ahead of their clamps, and had remapped one
 clamp into other gates. A buffer there has a floating input while VDD_SRCH
