@@ -87,10 +87,12 @@ the three databases with the stage's check session:
    * - Delay cells and buffers added
      - 
      - 280
-     - 305
+     - 303
 
 The new ECO still puts delay on the ``held_data`` D pins, but stops at the
-margin on each. Its checks after the ECO (top_run27)::
+margin on each. The setup pass's fix for macro outputs (runs/top_eco.rst) later
+changed two nets of this input, and the stage run again added 305 cells
+with the same slacks. Its checks after the ECO (top_run27)::
 
     func slow setup 0.051 hold 0.318
     srch_off slow setup 0.051 hold 0.318
