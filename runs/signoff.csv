@@ -18,15 +18,15 @@ monal_pe,wire_length_um,3.99232e+06
 search_partition,bench_peak_end_ns,1.36014e+07
 search_partition,bench_peak_start_ns,1.35726e+07
 search_partition,bench_search_cycles,2103
-search_partition,cell_area_um2,466203
+search_partition,cell_area_um2,478347
 search_partition,core_area_um2,1.28716e+06
 search_partition,die_area_um2,1.30517e+06
 search_partition,excepted_endpoints,0
 search_partition,exceptions,4
-search_partition,hold_slack_ns,0.081562
+search_partition,hold_slack_ns,0.146168
 search_partition,period_ns,8
-search_partition,power_mw,50.0801
-search_partition,setup_slack_ns,1.34397
+search_partition,power_mw,50.9022
+search_partition,setup_slack_ns,1.39775
 search_partition,synth_cells,21862
 search_partition,timed_endpoints,18428
-search_partition,wire_length_um,1.62262e+06
+search_partition,wire_length_um,1.78551e+06

@@ -386,3 +386,26 @@ part_whole4 and top_whole7 had recorded their figures, on the same layouts
 
 The partition's release took 27 minutes and the top's 25, side by side with
 the gate-level power-cycle runs.
+
+
+Release 1.2 layouts
+-------------------
+
+The partition's input buffers now stand at their pins and its ECO stage
+repairs hold in every mode with setup kept (part_run24,
+runs/partition_view.rst, runs/hold_eco.rst). ``signoff run
+signoff/search_partition.toml -j 8 --record --out
+build/signoff/search_partition`` (part_whole5, 30 minutes)::
+
+    PASS  slack        42 of 42 items passed, 584 s
+    PASS  drc          3 of 3 items passed, 1150 s
+    PASS  mutants      2 of 2 items passed, 1166 s
+    PASS  power        3 of 3 items passed, 1712 s
+    PASS  ir           2 of 2 items passed, 1783 s
+    figures: ... cell_area_um2=4.7835e+05 wire_length_um=1.7855e+06 power_mw=50.902 period_ns=8 setup_slack_ns=1.3977 hold_slack_ns=0.14617
+    SIGNOFF PASS search_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Against part_whole4, setup is +1.398 ns (+1.344), hold +0.146 ns (+0.082),
+power 50.90 mW (50.08) and wire length 1.79 m (1.62), since each input
+buffer now drives the wire from its pin to its loads. The worst drop is
+0.063% (VDD_SRCH); mutants 27 of 30 and 15 of 20 in control logic, as before.
