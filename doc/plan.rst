@@ -228,14 +228,14 @@ At the slow corner the 512x64 gives data 6.42 ns after its clock. With 5% OCV
 that is 6.74 ns, and with the 240 ps uncertainty and about 0.3 ns of capture
 flop setup it leaves about 0.7 ns of the 8 ns for wire and skew. The 256x64
 at 5.15 ns leaves about 2.0 ns. In the top the capture flops of the two map
-halves stand beside the logic that reads them, up to 960 um from the macro
-pins, since the channel between ``u_cand`` and ``u_map_odd`` has no routing
-room for 128 flops at the pins. Their clock comes later instead (useful skew):
-after the clock tree is built, each capture flop of an SRAM read path with
-under 0.6 ns of setup slack on the placement's estimate, and more than 2 ns on
-every path that it launches, is clocked through a branch of a delay gate and a
-buffer, about 0.65 ns at the slow corner. No constraint changes; every path
-through these flops stays timed on the propagated clock.
+halves are placed at their pins before the first global placement: each
+goes into one of the three rows just outside the macro's halo, under its pin,
+and stays fixed until detailed placement, so the logic that reads them is
+placed around them. They are found from the macros' read data pins, through
+at most two buffers or inverters. The clock tree is balanced for them, and
+the map reads keep about 0.5 ns of setup slack at the slow corner
+(route_trial12, in Top congestion and the map read paths, Capture flops at
+the pins).
 
 
 Clocks
@@ -533,7 +533,10 @@ of them reached the spine through the 131 um strip between them, together
 with both macros' buses. Global routing then ended about 17,900 tracks over
 capacity, mostly horizontal in that strip, and detailed routing took 11
 minutes. With ``u_cand`` at the east end the overflow halved and detailed
-routing took 17 seconds (runs/top_congestion.rst).
+routing took 17 seconds (runs/top_congestion.rst). The strip between
+``u_map_even`` and ``u_sil`` still ends over the derated capacity at global
+routing, because the placer puts the chamfer's datapath there, spread over
+about 900 um. Detailed routing clears it.
 
 The spine holds, from north to south, the memory port and through bus stage
 1, the read manager and point distribution, the partitions' pin interfaces

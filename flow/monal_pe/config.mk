@@ -50,6 +50,9 @@ export TAPCELL_TCL = $(COMMON)/cut_rows.tcl
 
 # scan: eight chains of the top, swapped before the grid
 export POST_FLOORPLAN_TCL = $(HOOKS)/floorplan_scan.tcl
+# The map read capture flops stand at their pins from the first global
+# placement on, so the chains stitched after it find them there.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/place_captures.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/place_scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/place_clamps.tcl
 export SCAN_CHAINS = 8

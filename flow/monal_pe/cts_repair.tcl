@@ -15,10 +15,6 @@ set_propagated_clock [all_clocks]
 # port gets two core periods instead.
 set_max_delay 16.0 -from [get_ports scan_en]
 
-# The map SRAMs' read registers take a later clock (useful skew), before
-# the repairs read the tree.
-source [file join [file dirname [info script]] cts_skew.tcl]
-
 # Shift mode runs pix_clk in phase with clk, which times the pixel FIFO's
 # crossings for hold. The D pins of the scan flops keep their hold check
 # with scan_en at 1, so these paths are repaired in scenes of their own.

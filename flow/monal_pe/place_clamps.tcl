@@ -4,6 +4,17 @@
 # of the partition, so detailed placement puts it in the nearest free site
 # of the band or spine, on VDD, and the net to the pin stays a few microns.
 set block [ord::get_db_block]
+
+# the map read capture flops stood fixed through global placement
+set released 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::info FLW 914 "released $released fixed cells for detailed placement"
+
 set moved 0
 foreach part [$block getInsts] {
   if {[[$part getMaster] getName] ne "search_partition"} {
