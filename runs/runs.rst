@@ -417,3 +417,48 @@ signoff.rst.
      - n/a
      - n/a
      - slack 42 of 42, electrical 19 of 19
+   * - route_trial1 (top_run26's files to the route stage, on part_run23's views)
+     - monal_pe
+     - route
+     - +0.097 (func slow, route stage)
+     - 0
+     - +0.082 (func fast, route stage)
+     - 8,663 over derated capacity
+     - 0 (router)
+     - same as top_run26; map read capture registers 250 um from their pins (median)
+   * - route_trial2 (route_trial1 with the capture registers at their pins, the tree balanced)
+     - monal_pe
+     - route
+     - -0.189 (func slow, route stage)
+     - -0.286
+     - +0.076 (func fast, route stage)
+     - 9,485 over derated capacity
+     - 0 (router)
+     - map reads +0.526; capture registers 19 um from their pins (median), 39 um at most
+   * - route_trial3 (files of 5858aa2, on the partition views with the input buffers at the pins)
+     - monal_pe
+     - route
+     - -0.184 (func slow, route stage)
+     - -0.959
+     - +0.043 (func fast, route stage)
+     - 17,508 over derated capacity
+     - 0 (router)
+     - map reads +0.455 with 129 registers on 61 delay branches; capture registers 144 um (median)
+   * - route_trial12 (route_trial3 with the capture registers at their pins, the tree balanced)
+     - monal_pe
+     - route
+     - -0.462 (func slow, route stage)
+     - -2.388
+     - +0.069 (func fast, route stage)
+     - 10,681 over derated capacity
+     - 0 (router)
+     - taken; map reads +0.361; capture registers 18 um (median), 35 um at most; runs/top_congestion.rst
+   * - route_trial5 to route_trial11 and route_trial13 to route_trial21 (floorplan trials and placement seeds)
+     - monal_pe
+     - route, or global route where it stopped
+     - -0.535 to +0.104 (func slow, route stage)
+     - not compared
+     - +0.030 to +0.083 (func fast, route stage)
+     - 6,587 to 17,525; three runs with placement regions stopped in global route
+     - 0 (router), but one short left in route_trial15
+     - none taken; runs/top_congestion.rst
