@@ -229,7 +229,7 @@ that is 6.74 ns, and with the 240 ps uncertainty and about 0.3 ns of capture
 flop setup it leaves about 0.7 ns of the 8 ns for wire and skew. The 256x64
 at 5.15 ns leaves about 2.0 ns. In the top the capture flops of the two map
 halves are placed at their pins before the first global placement: each
-goes into one of the three rows just outside the macro's halo, under its pin,
+goes into a row just outside the macro's halo, under its pin,
 and stays fixed until detailed placement, so the logic that reads them is
 placed around them. They are found from the macros' read data pins, through
 at most two buffers or inverters. The clock tree is balanced for them, and

@@ -117,8 +117,8 @@ The branches are gone (``cts_skew.tcl`` and its call in the clock tree
 hook), and the tree is balanced for the capture registers. Instead a hook
 before the first global placement (``place_captures.tcl``) finds the map
 halves' capture registers from the macros' ``A_DOUT`` pins, through at most
-two buffers or inverters, and puts each in one of the two rows just outside
-the halo, under its pin. Neighbours take turns in the two rows, since a
+two buffers or inverters, and puts each in one of the three rows just outside
+the halo, under its pin. Neighbours take turns in the three rows, since a
 flop (16.8 um) is wider than the pin pitch (12.1 um). The registers stay
 fixed through both global placements and are released before detailed
 placement, which leaves them legal and within 36 um of their pins. They go
@@ -126,7 +126,7 @@ in before the first placement rather than after it, so that the readers
 are placed around them and the scan chains, stitched by location after
 that placement, link them with their neighbours at the pins.
 
-The registers take two rows of about 540 um along each macro edge, next to
+The registers take three rows of about 540 um along each macro edge, next to
 the halo, so the middle of the strip stays open. In top_run18 the overflow
 came from the channel under ``u_map_odd`` that ``u_cand`` closed at the
 time, and that channel is gone. top_run19 moved them in the ECO, into a
@@ -187,6 +187,34 @@ placement seeds the route-stage slack spreads from -0.46 to +0.10 ns with
 the change and from -0.41 to -0.30 ns without it and without the skew
 (below), so the difference lies within what a new placement moves.
 Detailed routing ends with no violation in all four runs.
+
+On the final layout
+~~~~~~~~~~~~~~~~~~~
+
+top_run29 is the top of release 1.2 with this change, the ECO stage of
+runs/hold_eco.rst and the partition of part_run24. The ECO takes the route
+stage's -0.377 ns to +0.113 ns in func and srch_off at the slow corner.
+Against top_run26, the release 1.1 top with the delay branches (map reads
+timed on the final database in func at the slow corner, extraction scaled
+by 1.12; distances from the database; skew from sign-off's clocks check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_run26 (skew branches)
+     - top_run29 (at the pins, balanced)
+   * - Capture distance to the pin, median / worst (um)
+     - 250 / 1,021 (route_trial1, the same files)
+     - 19 / 37
+   * - Worst map read setup, ``u_map_even`` / ``u_map_odd`` (ns)
+     - +0.485 / +0.802
+     - +0.576 / +0.551
+   * - Sign-off clock skew at the slow corner (ns)
+     - 1.036 (top_whole7)
+     - 0.119 (top_check29)
+
+No branch was needed: the last useful skew in the tree is gone.
 
 The west strip
 --------------
@@ -335,7 +363,9 @@ strip then carries about 550 nets at its east end against about 400 tracks
 at the derating, so the global route stays over there. Detailed routing
 clears it (no violation, 39 s in route_trial12).
 
-Not checked: the ECO and the finish stage were not run on route_trial12
-(the hold pass is being rewritten), nor sign-off, so the flat timing and
-the clock skew figure of sign-off without the delay branches are still to
-be read.
+The layout of release 1.2 (top_run29, the same files with the isolation
+control's path group in the constraints) ends global route 8,697 tracks
+over the derated capacity on 5,403 edges, against 8,663 for release 1.1
+(top_run26) and 17,508 for top_run27; detailed routing ends with no
+violation. The ECO, finish and sign-off figures of that layout are in
+"On the final layout" above and in runs/signoff.rst.
