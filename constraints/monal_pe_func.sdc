@@ -37,6 +37,12 @@ if {[info exists ::env(SCAN_HELD)] && $::env(SCAN_HELD)} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# The clamps' isolation control keeps its RTL name through synthesis, since
+# a net that a constraint names keeps it, and the power intent names it. The
+# group changes no timing; set_dont_touch would also bar buffers from the
+# net's 116 loads.
+group_path -name isolation_control -through [get_nets clamp_pass]
+
 # Pixel words cross to core_clk in a Gray-pointer FIFO, so both directions
 # are bounded to one core period instead of being timed as synchronous.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]

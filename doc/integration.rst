@@ -138,7 +138,8 @@ Port budgets
 ------------
 
 The budgets are the delays outside the block, measured from the mean arrival
-of the reference clock at the block's pins. The maximum is what the chip may
+of the reference clock at the block's registers (the hand-off SDCs name one
+register whose arrival lies at that mean). The maximum is what the chip may
 spend. An input must stay stable until the minimum has passed, and an output
 may change as soon as the edge arrives. The constraints drive every input
 with a ``sg13g2_buf_4`` and load every output with 10 fF.
@@ -388,11 +389,21 @@ and their setup and hold arcs carry the 5% derates of the data and clock
 paths inside (runs/partition_view.rst), so the chip applies its own drivers
 and derates to delay arcs only. They are written from
 ``constraints/monal_pe_views.sdc`` and ``constraints/search_partition_views.sdc``.
-The netlists hold the antenna diodes, which the SPEF names. The hand-off's
-power intent names the netlist's isolation net (``_00416_``, high while
-clamped), since the RTL's ``clamp_pass`` does not survive synthesis; the
-committed file keeps the RTL's name. Every SDC sources the sign-off
-command's helper ``/opt/signoff/sdc.tcl`` for the port budgets.
+The netlists hold the antenna diodes, which the SPEF names. The power
+intent is ``constraints/monal_pe.upf`` itself. Synthesis keeps the RTL's
+``clamp_pass`` as a net, and the layout only adds buffers and inverters
+behind it, with an even number of inverters on every way to a clamp gate,
+so the isolation signal has one name in the RTL and in every netlist.
+
+Each SDC is written out in plain commands for its level's final layout, one
+a mode, so OpenSTA reads it with nothing else. The mode's settings are
+resolved, the clocks are propagated, and the mean clock arrival behind each
+port budget is given as the register clock pin whose arrival lies nearest
+it at the slow and fast corners (``-reference_pin``). The head of each file
+names those pins and the script that wrote it. Timed alone, each SDC gives
+the worst setup and hold of the project's own constraints within 5 ps at
+both corners (handoff6). The files name cells of the layout, so they are
+written again with every new layout.
 
 
 Not covered

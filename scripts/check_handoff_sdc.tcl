@@ -1,4 +1,4 @@
-# SDC of one mode of a level, read on its routed netlist at the slow corner
+# SDC of one mode of a level, read alone on its routed netlist at the slow corner
 
 set level $::env(LEVEL)
 set mode $::env(MODE)
@@ -39,20 +39,35 @@ if {!$loaded} {
   exit 1
 }
 
-# The port budgets of the constraints are taken at the register nearest the
-# mean clock arrival, as in the routed sessions of the flow.
-set ::clock_tree_built 1
+# Integration reads the file with nothing else, so it may source no file
+# and read no environment variable.
+if {[catch {open $::env(SDC)} source]} {
+  fail "$::env(SDC) can't be read"
+  exit 1
+}
+set lines [split [read $source] "\n"]
+close $source
+foreach {pattern what} {{(^|[\s;\[\{])source\s} "sources a file" {env\(} "reads the environment"
+    {at_mean_arrival|mean_clock_arrival} "asks the sign-off helper"} {
+  foreach line $lines {
+    if {![regexp {^\s*#} $line] && [regexp -- $pattern $line]} {
+      fail "$what: [string trim $line]"
+      break
+    }
+  }
+}
+
 if {![quiet "read_sdc $::env(SDC)" {read_sdc $::env(SDC)}]} {
   exit 1
 }
-set_propagated_clock [all_clocks]
 
+# Generated clocks get their period once the timing is updated.
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
 set clocks [lmap clock [all_clocks] {format "%s %.1f ns" [get_name $clock] [get_property $clock period]}]
 if {![llength $clocks]} {
   fail "no clock defined"
 }
 set inputs [llength [all_inputs]]
-with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
 puts "$level $mode: $::env(SDC), clocks [join $clocks {, }], $inputs input ports"
 foreach line [lrange [regexp -all -inline -line {^.*\S.*$} $unconstrained] 0 9] {
   puts "  check_setup: $line"

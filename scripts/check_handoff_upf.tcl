@@ -188,12 +188,101 @@ foreach domain $domains {
     }
   }
 }
-foreach isolation [$block getIsolations] {
-  set signal [$isolation getIsolationSignal]
-  puts "isolation [$isolation getName]: signal $signal, sense [$isolation getIsolationSense], clamp [$isolation getClampValue]"
-  if {[$block findNet $signal] eq "NULL" && [$block findBTerm $signal] eq "NULL"} {
-    fail "isolation [$isolation getName]: its signal $signal is no net or port of the netlist"
+# Pins that a net reaches through buffers and inverters, with the number of
+# inverters on the way modulo 2.
+proc reached_pins {net} {
+  set reached {}
+  set seen {}
+  set ways [list [list $net 0]]
+  while {[llength $ways]} {
+    set ways [lassign $ways way]
+    lassign $way net parity
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set instance [$iterm getInst]
+      set master [[$instance getMaster] getName]
+      if {[regexp {^sg13g2_(buf_\d+|dlygate4sd\d_\d+|inv_\d+)$} $master -> kind]} {
+        foreach output [$instance getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend ways [list [$output getNet] [expr {($parity + [string match inv_* $kind]) % 2}]]
+          }
+        }
+      } else {
+        dict lappend reached "[$instance getName]/[[$iterm getMTerm] getName]" $parity
+      }
+    }
   }
+  return $reached
+}
+
+# The clamps are AND gates on the outputs of the domain's elements: an
+# output is passed while the other input is high. The isolation signal must
+# reach that input of every clamp through buffers and inverters alone, in
+# the sense that the file gives.
+foreach isolation [$block getIsolations] {
+  set name [$isolation getName]
+  set signal [$isolation getIsolationSignal]
+  set sense [$isolation getIsolationSense]
+  puts "isolation $name: signal $signal, sense $sense, clamp [$isolation getClampValue]"
+  set net [$block findNet $signal]
+  if {$net eq "NULL"} {
+    fail "isolation $name: its signal $signal is no net of the netlist"
+    continue
+  }
+  set reached [reached_pins $net]
+  set parity [expr {$sense eq "low" ? 0 : 1}]
+  set clamps 0
+  set unreached {}
+  set inverted {}
+  set domain [lindex [dict get $source_intent isolation $name] 0]
+  set elements [dict get $source_intent domains $domain]
+  foreach element $elements {
+    set instance [$block findInst $element]
+    if {$instance eq "NULL"} {
+      continue
+    }
+    foreach iterm [$instance getITerms] {
+      set output [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $output eq "NULL" || [$output getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$output getITerms] {
+        set gate [$load getInst]
+        if {$gate eq $instance || [[$gate getMaster] getName] eq "sg13g2_antennanp"} {
+          continue
+        }
+        incr clamps
+        if {![string match sg13g2_and2_* [[$gate getMaster] getName]]} {
+          fail "isolation $name: [$output getName] is loaded by [$gate getName] ([[$gate getMaster] getName]), no AND gate"
+          continue
+        }
+        set control [$gate findITerm [expr {[[$load getMTerm] getName] eq "A" ? "B" : "A"}]]
+        set pin "[$gate getName]/[[$control getMTerm] getName]"
+        if {![dict exists $reached $pin]} {
+          lappend unreached $pin
+        } elseif {[lsort -unique [dict get $reached $pin]] ne $parity} {
+          lappend inverted $pin
+        }
+      }
+    }
+  }
+  if {$clamps == 0} {
+    fail "isolation $name: no clamp gate on the outputs of {$elements}"
+  }
+  if {[llength $unreached]} {
+    fail "isolation $name: $signal does not reach [llength $unreached] of $clamps clamp gates, first [lindex $unreached 0]"
+  }
+  if {[llength $inverted]} {
+    fail "isolation $name: $signal reaches [llength $inverted] of $clamps clamp gates in the wrong sense, first [lindex $inverted 0]"
+  }
+  puts "isolation $name: $clamps clamp gates on the outputs of [llength $elements] elements,\
+    [dict size $reached] pins reached from $signal through buffers and inverters"
 }
 puts "supply ports [dict get $taken_intent ports], nets [dict get $taken_intent nets],\
   sets [dict keys [dict get $taken_intent sets]], domains [dict keys [dict get $taken_intent domains]],\

@@ -5,6 +5,8 @@
 
 ROOT ?= $(CURDIR)
 STA ?= sta
+OPENROAD ?= openroad
+SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
 HANDOFF_THREADS ?= 4
 HANDOFF_DIR ?= $(ROOT)/build/handoff
 HANDOFF_WORK ?= $(ROOT)/build/handoff_work
@@ -17,10 +19,24 @@ handoff_final = $(HANDOFF_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/6_final
 handoff_views = $(HANDOFF_BUILD)/$(1)/views
 
 # modes as each level's sign-off configuration lists them
-handoff_modes = $(shell python3 -c 'import tomllib; \
-  print(" ".join(m["name"] for m in tomllib.load(open("$(ROOT)/signoff/$(1).toml", "rb"))["mode"]))')
-HANDOFF_MODES_search_partition := $(call handoff_modes,search_partition)
-HANDOFF_MODES_monal_pe := $(call handoff_modes,monal_pe)
+# (NAME:SDC,SDC:VAR=VALUE,VAR=VALUE)
+comma := ,
+handoff_mode_list = $(shell python3 -c 'import tomllib; \
+  modes = tomllib.load(open("$(ROOT)/signoff/$(1).toml", "rb"))["mode"]; \
+  print(" ".join(m["name"] + ":" + ",".join(m["sdc"]) + ":" + ",".join(f"{k}={v}" for k, v in m.get("vars", {}).items()) for m in modes))')
+HANDOFF_MODE_LIST_search_partition := $(call handoff_mode_list,search_partition)
+HANDOFF_MODE_LIST_monal_pe := $(call handoff_mode_list,monal_pe)
+HANDOFF_MODES_search_partition := $(foreach mode,$(HANDOFF_MODE_LIST_search_partition),$(firstword $(subst :, ,$(mode))))
+HANDOFF_MODES_monal_pe := $(foreach mode,$(HANDOFF_MODE_LIST_monal_pe),$(firstword $(subst :, ,$(mode))))
+handoff_mode = $(subst :, ,$(filter $(2):%,$(HANDOFF_MODE_LIST_$(1))))
+handoff_mode_sdcs = $(subst $(comma), ,$(word 2,$(call handoff_mode,$(1),$(2))))
+handoff_mode_vars = $(subst =, ,$(subst $(comma), ,$(word 3,$(call handoff_mode,$(1),$(2)))))
+
+# The hand-off SDCs are resolved on the final layout at the corners that
+# sign-off times for slack, and each is timed against the project's own
+# constraints at both. Worst setup and hold must agree within 5 ps.
+HANDOFF_TIMING_CORNERS := slow fast
+HANDOFF_TIMING_TOLERANCE := 0.005
 
 # Sign-off's parasitics state the wire capacitance factor of each corner in
 # their C_UNIT line; the hand-off SPEF must state the same.
@@ -46,6 +62,9 @@ HANDOFF_LEFS := $(HANDOFF_TECH_LEF) $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_std
 handoff_libs = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(HANDOFF_LIB_SUFFIX_$(2)).lib \
   $(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(sram)_$(HANDOFF_SRAM_SUFFIX_$(2)).lib) \
   $(if $(filter monal_pe,$(1)),$(HANDOFF_DIR)/lib/search_partition_$(2).lib)
+handoff_lefs = $(HANDOFF_LEFS) $(if $(filter monal_pe,$(1)),$(HANDOFF_DIR)/lef/search_partition.lef)
+handoff_macro_views = $(if $(filter monal_pe,$(1)),$(HANDOFF_DIR)/lef/search_partition.lef \
+  $(foreach corner,$(2),$(HANDOFF_DIR)/lib/search_partition_$(corner).lib))
 
 # views
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS), \
@@ -69,18 +88,32 @@ $(HANDOFF_DIR)/maps/$(1)_pins.rst $(HANDOFF_DIR)/maps/$(1)_taps.rst &: $(call ha
 	mkdir -p $$(@D)
 	python3 $(ROOT)/scripts/write_maps.py --def $$< --level $(1) --pins $(HANDOFF_DIR)/maps/$(1)_pins.rst \
 	  --taps $(HANDOFF_DIR)/maps/$(1)_taps.rst
-$(foreach mode,$(HANDOFF_MODES_$(1)),$(HANDOFF_DIR)/sdc/$(1)_$(mode).sdc) &: $(ROOT)/signoff/$(1).toml \
-  $(wildcard $(ROOT)/constraints/$(1)_*.sdc) $(ROOT)/scripts/handoff_sdc.py
-	cd $(ROOT) && python3 scripts/handoff_sdc.py --level $(1) --config signoff/$(1).toml --out $(HANDOFF_DIR)/sdc
+$(HANDOFF_DIR)/sdc/$(1)_%.sdc: $(ROOT)/signoff/$(1).toml $(wildcard $(ROOT)/constraints/$(1)_*.sdc) \
+  $(ROOT)/scripts/handoff_sdc.tcl $(HANDOFF_DIR)/netlist/$(1).v \
+  $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF_DIR)/spef/$(1)_$(corner).spef) \
+  $(call handoff_macro_views,$(1),$(HANDOFF_TIMING_CORNERS))
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	@echo "writing $$@"
+	@cd $(ROOT) && env LEVEL=$(1) MODE=$$* CORNERS="$(HANDOFF_TIMING_CORNERS)" \
+	  $(foreach corner,$(HANDOFF_TIMING_CORNERS),LIBS_$(corner)="$(call handoff_libs,$(1),$(corner))" \
+	    SPEF_$(corner)=$(HANDOFF_DIR)/spef/$(1)_$(corner).spef) \
+	  LEFS="$(call handoff_lefs,$(1))" NETLIST=$(HANDOFF_DIR)/netlist/$(1).v \
+	  MODE_SDCS="$$(call handoff_mode_sdcs,$(1),$$*)" MODE_VARS="$$(call handoff_mode_vars,$(1),$$*)" \
+	  SIGNOFF_HELPER=$(SIGNOFF_HELPER) OUT=$$@.new \
+	  $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/write_sdc_$(1)_$$*.log 2>&1 \
+	  || { echo "HANDOFF FAIL: no SDC for $(1) $$*, see $(HANDOFF_WORK)/write_sdc_$(1)_$$*.log"; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_views,$(level))))
 
-# The netlist's power intent names the netlist's isolation net, which
-# synthesis and layout renamed from the RTL's clamp_pass.
-$(HANDOFF_DIR)/upf/monal_pe.upf: $(ROOT)/constraints/monal_pe.upf $(HANDOFF_DIR)/netlist/monal_pe.v \
-  $(ROOT)/scripts/handoff_upf.py
+# Synthesis keeps the RTL's name of the isolation control (clamp_pass), so
+# the one power intent serves the RTL and the netlists. A hand-off made
+# before holds a file rewritten for the netlist and newer than the source,
+# which only a change of this file replaces.
+$(HANDOFF_DIR)/upf/monal_pe.upf: $(ROOT)/constraints/monal_pe.upf $(HANDOFF_MAKEFILE)
 	mkdir -p $(@D)
-	python3 $(ROOT)/scripts/handoff_upf.py --upf $< --netlist $(HANDOFF_DIR)/netlist/monal_pe.v --out $@
+	cp $< $@
 
 # netlists and parasitics, which only the router writes from the databases
 include $(ROOT)/tools/handoff.mk
@@ -94,7 +127,8 @@ handoff_views: $(HANDOFF_FILES)
 
 # checks, one log each in HANDOFF_WORK
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),gds_$(level) lef_$(level) liberty_$(level) \
-  $(foreach corner,$(HANDOFF_CORNERS),spef_$(level)_$(corner)) $(foreach mode,$(HANDOFF_MODES_$(level)),sdc_$(level)_$(mode))) \
+  $(foreach corner,$(HANDOFF_CORNERS),spef_$(level)_$(corner)) $(foreach mode,$(HANDOFF_MODES_$(level)),sdc_$(level)_$(mode) \
+  $(foreach corner,$(HANDOFF_TIMING_CORNERS),timing_$(level)_$(mode)_$(corner)))) \
   upf_monal_pe
 .PHONY: $(addprefix handoff_check_,$(HANDOFF_CHECKS))
 
@@ -139,6 +173,35 @@ $(foreach mode,$(HANDOFF_MODES_$(1)),handoff_check_sdc_$(1)_$(mode)): handoff_ch
 	  $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(ROOT)/scripts/check_handoff_sdc.tcl)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_checks,$(level))))
+
+# Timing of a level in one mode at one corner, first with the project's
+# constraints as sign-off reads them (helper sourced, in OpenROAD, which
+# leaves out the macros by their LEF as sign-off does), then with the
+# hand-off SDC alone in OpenSTA, which compares the two.
+define handoff_timing_check
+$(HANDOFF_WORK)/timing/$(1)_$(2)_$(3).signoff: $(ROOT)/signoff/$(1).toml $(wildcard $(ROOT)/constraints/$(1)_*.sdc) \
+  $(SIGNOFF_HELPER) $(ROOT)/scripts/check_handoff_timing.tcl $(HANDOFF_DIR)/netlist/$(1).v \
+  $(HANDOFF_DIR)/spef/$(1)_$(3).spef $(call handoff_macro_views,$(1),$(3))
+	@mkdir -p $$(@D)
+	@echo "timing $(1) $(2) $(3) with the constraints as sign-off reads them"
+	@cd $(ROOT) && env SIDE=signoff LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBS="$(call handoff_libs,$(1),$(3))" \
+	  LEFS="$(call handoff_lefs,$(1))" NETLIST=$(HANDOFF_DIR)/netlist/$(1).v SPEF=$(HANDOFF_DIR)/spef/$(1)_$(3).spef \
+	  MODE_SDCS="$(call handoff_mode_sdcs,$(1),$(2))" MODE_VARS="$(call handoff_mode_vars,$(1),$(2))" \
+	  SIGNOFF_HELPER=$(SIGNOFF_HELPER) ROOT=$(ROOT) RESULT=$$@.new \
+	  $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_timing.tcl > $$@.log 2>&1 \
+	  || { echo "HANDOFF FAIL: no sign-off timing of $(1) $(2) $(3), see $$@.log"; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+
+handoff_check_timing_$(1)_$(2)_$(3): $(HANDOFF_WORK)/timing/$(1)_$(2)_$(3).signoff $(HANDOFF_DIR)/sdc/$(1)_$(2).sdc \
+  $(HANDOFF_DIR)/netlist/$(1).v $(HANDOFF_DIR)/spef/$(1)_$(3).spef $(call handoff_macro_views,$(1),$(3))
+	$$(call handoff_run,timing_$(1)_$(2)_$(3),env SIDE=handoff LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+	  LIBS="$(call handoff_libs,$(1),$(3))" NETLIST=$(HANDOFF_DIR)/netlist/$(1).v \
+	  SPEF=$(HANDOFF_DIR)/spef/$(1)_$(3).spef SDC=$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc \
+	  REFERENCE=$(HANDOFF_WORK)/timing/$(1)_$(2)_$(3).signoff TOLERANCE=$(HANDOFF_TIMING_TOLERANCE) \
+	  $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(ROOT)/scripts/check_handoff_timing.tcl)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
+  $(eval $(call handoff_timing_check,$(level),$(mode),$(corner))))))
 
 # Every check runs, even after one fails, and the verdict names each.
 handoff_check:
