@@ -462,3 +462,57 @@ signoff.rst.
      - 6,587 to 17,525; three runs with placement regions stopped in global route
      - 0 (router), but one short left in route_trial15
      - none taken; runs/top_congestion.rst
+   * - top_run28 (top_run27 with the capture registers at their pins and no skew branches)
+     - monal_pe
+     - GDS
+     - +0.036 (func and srch_off slow, ECO check)
+     - 0
+     - +0.098 (fast, ECO check; -0.359 in shift before, 327 cells)
+     - not recorded
+     - 0 (router)
+     - route stage -0.462, +0.037 after the setup ECO
+   * - top_run29 (top_run28 with clamp_pass named in a path group of the constraints)
+     - monal_pe
+     - GDS
+     - +0.113 (func and srch_off slow, ECO check)
+     - 0
+     - +0.102 (fast, ECO check; -0.434 in shift before, 568 cells)
+     - 8,697 over derated capacity
+     - 0 (router)
+     - release 1.2 layout; flat timing setup +0.113, hold +0.102; compare_boundary PASS (+0.002 ns); capture registers 19 um from their pins (median)
+   * - top_check29 (sign-off slack, electrical, clocks, constraints, crossings; layout top_run29)
+     - monal_pe
+     - GDS
+     - passed
+     - 0
+     - passed
+     - n/a
+     - n/a
+     - clock skew 0.119 ns at the slow corner
+   * - part_release3 (release sign-off; layout part_run24)
+     - search_partition
+     - GDS
+     - +1.398
+     - 0
+     - +0.146
+     - n/a
+     - 0
+     - SIGNOFF PASS, 30 passed, record 17 of 17
+   * - top_whole8 (whole sign-off; layout top_run29)
+     - monal_pe
+     - GDS
+     - +0.199
+     - 0
+     - +0.111
+     - n/a
+     - 0, main rules
+     - SIGNOFF PASS, 30 passed; drop 0.857% (VDD_SRCH); 266.66 mW; skew 0.119 ns
+   * - handoff7 (make handoff; part_run24, top_run29)
+     - both
+     - hand-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - HANDOFF PASS, 28 checks; hand-off SDCs within 2.8 ps of the constraints

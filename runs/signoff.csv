@@ -2,19 +2,19 @@ name,figure,value
 monal_pe,bench_peak_end_ns,1.36014e+07
 monal_pe,bench_peak_start_ns,1.35726e+07
 monal_pe,bench_search_cycles,2103
-monal_pe,cell_area_um2,916602
+monal_pe,cell_area_um2,916713
 monal_pe,core_area_um2,7.25612e+06
 monal_pe,die_area_um2,7.71519e+06
-monal_pe,excepted_endpoints,936
+monal_pe,excepted_endpoints,948
 monal_pe,exceptions,14
-monal_pe,hold_slack_ns,0.114702
+monal_pe,hold_slack_ns,0.111425
 monal_pe,max_delays_ns,8
 monal_pe,period_ns,8
-monal_pe,power_mw,262.047
-monal_pe,setup_slack_ns,0.136036
-monal_pe,synth_cells,39593
-monal_pe,timed_endpoints,60078
-monal_pe,wire_length_um,3.99232e+06
+monal_pe,power_mw,266.661
+monal_pe,setup_slack_ns,0.19926
+monal_pe,synth_cells,39635
+monal_pe,timed_endpoints,60084
+monal_pe,wire_length_um,3.96716e+06
 search_partition,bench_peak_end_ns,1.36014e+07
 search_partition,bench_peak_start_ns,1.35726e+07
 search_partition,bench_search_cycles,2103

@@ -409,3 +409,25 @@ Against part_whole4, setup is +1.398 ns (+1.344), hold +0.146 ns (+0.082),
 power 50.90 mW (50.08) and wire length 1.79 m (1.62), since each input
 buffer now drives the wire from its pin to its loads. The worst drop is
 0.063% (VDD_SRCH); mutants 27 of 30 and 15 of 20 in control logic, as before.
+
+The top of release 1.2 (top_run29: the capture registers of the map reads
+at their pins with the tree balanced, the hold ECO in every mode, the
+isolation control kept by name, on part_run24's views) was run whole with
+``signoff run signoff/monal_pe.toml -j 8 --record --out
+build/signoff/monal_pe`` (top_whole8, 24 minutes, beside the gate-level
+power-cycle runs)::
+
+    PASS  slack        69 of 69 items passed, 280 s
+    PASS  clocks       33 of 33 items passed, 456 s
+    PASS  ir           3 of 3 items passed, 1040 s
+    PASS  drc          3 of 3 items passed, 1109 s
+    PASS  mutants      2 of 2 items passed, 1426 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: ... synth_cells=39635 die_area_um2=7.7152e+06 ... power_mw=266.66 period_ns=8 setup_slack_ns=0.19926 hold_slack_ns=0.11142 ...
+    SIGNOFF PASS monal_pe: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Against top_whole7: setup +0.199 ns (+0.136), hold +0.111 ns (+0.115),
+clock skew at the slow corner 0.119 ns (1.036 ns with the delay branches),
+power 266.66 mW (262.05), worst drop 0.857% on VDD_SRCH (0.843%), mutants
+26 of 30 and 17 of 20 in control logic, as before.

@@ -16,38 +16,45 @@ measured drop times 1.25.
    :header-rows: 1
 
    * - Rail
-     - Top (top_whole7)
-     - Partition (part_whole4)
+     - Top (top_whole8)
+     - Partition (part_whole5)
      - Sum at the workload
      - Sum at 1.25 times the workload
      - Limit
    * - VDD
-     - 8.600 mV
+     - 8.610 mV
      - not on VDD
-     - 8.600 mV, 0.717%
-     - 10.75 mV, 0.896%
+     - 8.610 mV, 0.718%
+     - 10.76 mV, 0.897%
      - 2%
    * - VDD_SRCH
-     - 10.100 mV
-     - 0.553 mV
-     - 10.653 mV, 0.888%
-     - 13.32 mV, 1.110%
+     - 10.300 mV
+     - 0.750 mV
+     - 11.050 mV, 0.921%
+     - 13.81 mV, 1.151%
      - 2%
    * - VSS
-     - 9.340 mV
-     - 0.394 mV
-     - 9.734 mV, 0.811%
-     - 12.17 mV, 1.014%
+     - 9.970 mV
+     - 0.421 mV
+     - 10.391 mV, 0.866%
+     - 12.99 mV, 1.082%
      - 2%
 
-Power in the window: 262.05 mW for the top with its four partitions at
-50.08 mW each (top_whole7, part_whole4). ``make ir_sum`` on the two runs'
-``ir`` folders (limit 1.6% at the workload, which is 2% at 1.25 times)::
+Power in the window: 266.66 mW for the top with its four partitions at
+50.90 mW each (top_whole8, part_whole5, the layouts of release 1.2).
+``make ir_sum`` on the two runs' ``ir`` folders (limit 1.6% at the
+workload, which is 2% at 1.25 times)::
 
     net          top mV  partition mV   sum mV   sum %
-    VDD_SRCH     10.100         0.553   10.653   0.888
-    VSS           9.340         0.394    9.734   0.811
+    VDD_SRCH     10.300         0.750   11.050   0.921
+    VSS           9.970         0.421   10.391   0.866
     IR SUM PASS
+
+Release 1.1 (top_whole7, part_whole4, 262.05 mW) read VDD 8.600 mV,
+VDD_SRCH 10.653 mV and VSS 9.734 mV in sum, 0.896%, 1.110% and 1.014% at
+1.25 times the workload. The partition's own drop rose with its input
+buffers at the pins, which now drive the long wires, and its power with
+them.
 
 The taps now at the die edge (below) feed VDD_SRCH and VSS from further
 along the edge than before, which raised the top's drop on VDD_SRCH from
@@ -61,19 +68,20 @@ Connections
 -----------
 
 The supply check (``make supplies``, ``scripts/check_supplies.py``, on
-top_run24 and part_run23, and again on top_run26) reads every instance's supply pins in both final
-DEFs::
+top_run24 and part_run23, again on top_run26, and on top_run29 and
+part_run24 with the counts below) reads every instance's supply pins in
+both final DEFs::
 
     level      cells                  power     ground     count
     partitions SRAMs                  VDD_SRCH  VSS           16
-    partitions antenna diodes         VDD_SRCH  VSS          536
-    partitions fill and decap cells   VDD_SRCH  VSS       155916
-    partitions logic cells            VDD_SRCH  VSS       102964
+    partitions antenna diodes         VDD_SRCH  VSS          540
+    partitions fill and decap cells   VDD_SRCH  VSS       157004
+    partitions logic cells            VDD_SRCH  VSS       107632
     top        SRAMs                  VDD       VSS            5
-    top        antenna diodes         VDD       VSS          715
+    top        antenna diodes         VDD       VSS          720
     top        clamp cells            VDD       VSS          116
-    top        fill and decap cells   VDD       VSS        50246
-    top        logic cells            VDD       VSS        48982
+    top        fill and decap cells   VDD       VSS        50265
+    top        logic cells            VDD       VSS        49284
     top        partition copies       VDD_SRCH  VSS            4
     partition ports fed by the top: VDD_SRCH from VDD_SRCH, VSS from VSS
     SUPPLY CHECK PASS
