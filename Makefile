@@ -235,8 +235,12 @@ include scripts/handoff.mk
 -include tools/layout_checks.mk
 -include tools/sdf_sim.mk
 
-# The README's picture of the routed top, scaled from the final image.
+# Pictures of the routed top (the README's) and partition, scaled from the
+# final images.
 .PHONY: picture
 picture:
 	$(MAKE) DESIGN=monal_pe final_image
+	$(MAKE) DESIGN=search_partition final_image
 	convert build/monal_pe/results/ihp-sg13g2/monal_pe/base/6_final.png -resize 640x -colors 64 runs/monal_pe_routed.png
+	convert build/search_partition/results/ihp-sg13g2/search_partition/base/6_final.png -resize 640x -colors 64 \
+	  runs/search_partition_routed.png

@@ -121,6 +121,12 @@ at the slow corner (0.138 pF before), and the largest input pin load is
     largest view gain +0.002 ns: u_part0/bist_fail[3] hold in func at slow
     BOUNDARY PASS: no pin reads more than 0.020 ns better through the view
 
+The routed partition of part_run24 (``make picture``), with the input
+buffers along the pin edges:
+
+.. image:: search_partition_routed.png
+   :width: 640
+
 Flat timing of that build reads setup +0.051 ns (func and srch_off, slow)
 and hold +0.100 ns (every mode, fast), against +0.096 and +0.035 ns on
 release 1.1's layouts (own_checks27).
