@@ -121,8 +121,8 @@ at the slow corner (0.138 pF before), and the largest input pin load is
     largest view gain +0.002 ns: u_part0/bist_fail[3] hold in func at slow
     BOUNDARY PASS: no pin reads more than 0.020 ns better through the view
 
-The routed partition of part_run24 (``make picture``), with the input
-buffers along the pin edges:
+The routed partition of part_run24 (``make picture``), with its four SRAMs
+on the west side and the pins on the east edge:
 
 .. image:: search_partition_routed.png
    :width: 640
