@@ -25,6 +25,21 @@ rebuild of part_run23 and top_run26 from commit 86c63c4 (own_checks27,
 so release 1.1 has flat setup +0.096 ns (func and srch_off at the slow
 corner) and hold +0.035 ns (fast corner).
 
+On the layouts of release 1.2 (part_run24 and top_run29, run own_checks28)
+``make compare_boundary``, which runs flat timing first, reads::
+
+    func slow setup 0.113 tns 0.000 hold 0.348 hold_tns 0.000
+    func fast setup 2.175 tns 0.000 hold 0.102 hold_tns 0.000
+    srch_off slow setup 0.113 tns 0.000 hold 0.348 hold_tns 0.000
+    srch_off fast setup 2.175 tns 0.000 hold 0.102 hold_tns 0.000
+    shift slow setup 4.740 tns 0.000 hold 0.348 hold_tns 0.000
+    shift fast setup 6.505 tns 0.000 hold 0.102 hold_tns 0.000
+    largest view gain +0.002 ns: u_part2/pt_ready hold in func at slow
+    BOUNDARY PASS: no pin reads more than 0.020 ns better through the view
+
+and the supply and utilization checks pass with the counts in
+runs/supplies.rst (67.7% at the top, 54.9% in the partition).
+
 Flat timing
 -----------
 

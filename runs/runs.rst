@@ -516,3 +516,12 @@ signoff.rst.
      - n/a
      - n/a
      - HANDOFF PASS, 28 checks; hand-off SDCs within 2.8 ps of the constraints
+   * - own_checks28 (flat timing, boundary, supplies, utilization; part_run24, top_run29)
+     - both
+     - GDS
+     - +0.113 (func and srch_off slow, flat)
+     - 0
+     - +0.102 (fast, flat)
+     - n/a
+     - n/a
+     - BOUNDARY PASS, largest view gain +0.002 ns; SUPPLY CHECK PASS; utilization 67.7% and 54.9%
