@@ -572,7 +572,11 @@ blocked.
 The partition's 164 signal pins stand on its east edge, which faces the
 spine, at the south end, which is nearest the band. No copy then has its pins
 behind a macro. Every partition input and output is registered inside the
-partition, and its supply pins are VDD_SRCH and VSS.
+partition, and its supply pins are VDD_SRCH and VSS. Each input's buffer
+stands beside its pin, so that the partition's timing view gives the pin
+that buffer's load alone. With the buffer beside its loads, up to 1.1 mm
+away, the view lumped the wire into the pin and read hold at the top up to
+36 ps better than flat timing.
 
 Both levels route signals on Metal1 to Metal5. Halos are at most 10 um, and
 no plain channel is wider than 40 um.
