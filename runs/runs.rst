@@ -525,3 +525,12 @@ signoff.rst.
      - n/a
      - n/a
      - BOUNDARY PASS, largest view gain +0.002 ns; SUPPLY CHECK PASS; utilization 67.7% and 54.9%
+   * - top_release3 (release sign-off; layout top_run29)
+     - monal_pe
+     - GDS
+     - +0.199
+     - 0
+     - +0.111
+     - n/a
+     - 0, main rules
+     - SIGNOFF PASS, 31 passed, record 18 of 18; release 1.2

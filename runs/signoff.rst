@@ -431,3 +431,26 @@ Against top_whole7: setup +0.199 ns (+0.136), hold +0.111 ns (+0.115),
 clock skew at the slow corner 0.119 ns (1.036 ns with the delay branches),
 power 266.66 mW (262.05), worst drop 0.857% on VDD_SRCH (0.843%), mutants
 26 of 30 and 17 of 20 in control logic, as before.
+
+
+Release 1.2 (part_release3, top_release3)
+-----------------------------------------
+
+``signoff run signoff/LEVEL.toml -j 8 --release`` at both levels, each
+after the level's whole run had recorded its figures, on the same layouts
+(part_run24, top_run29), the partition's beside the top's layout work and
+the top's beside the gate-level power-cycle runs::
+
+    PASS  drc          3 of 3 items passed, 462 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS search_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 1017 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS monal_pe: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's release took 30 minutes and the top's 27.
