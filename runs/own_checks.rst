@@ -38,7 +38,15 @@ On the layouts of release 1.2 (part_run24 and top_run29, run own_checks28)
     BOUNDARY PASS: no pin reads more than 0.020 ns better through the view
 
 and the supply and utilization checks pass with the counts in
-runs/supplies.rst (67.7% at the top, 54.9% in the partition).
+runs/supplies.rst (67.7% at the top, 54.9% in the partition). Scan shift,
+X after reset and BIST on the final netlists pass as well (``make
+scan_shift netlist_xcheck netlist_bist``)::
+
+    PASS scan shift: 4 chains, 1320 shifts
+    PASS scan shift: 24 chains, 1484 shifts
+    XCHECK PASS: 1098 through bus beats sent, 1096 delivered
+    XMON PASS: 3396 samples of 8624 always-on registers (1508 with a reset), no unknown register or output
+    netlist_bist PASS
 
 Flat timing
 -----------
