@@ -239,6 +239,28 @@ on part_run23 and top_run24); run sdf1 on part_run23 and top_run23 and run
 sdf3 on the release 1.1 layouts (part_run23 and top_run26) gave the same
 verdicts (``PASS sdf_sim``: scan of both levels and BIST, each at the slow
 and the fast corner).
+
+On the release 1.2 layouts (part_run24 and top_run29, run sdf4) the scan
+runs of both levels and BIST at the fast corner pass, and BIST at the slow
+corner ends in BENCH PASS but fails the timing-check verdict on three
+violations at one instant, when the bench pulses ``pix_rst_n`` after the
+capture::
+
+    sdf_bist_slow FAIL: 3 timing violations (3 $setup), first $setup at
+      monal_pe_tb.dut.u_image.u_capture.u_rd_reset.stage1$_DFF_PN0_ (sg13g2_sdfrbpq_1)
+      at 864246.028 ns, short by 32 ps
+
+The three are ``u_rd_reset.stage1`` and ``stage2``, the core-clock reset
+synchronizer of the pixel FIFO's read side, and ``u_image.u_frame.bin_data[48]``.
+The pulse resets ``u_wr_reset`` and then ``u_rd_reset`` asynchronously, 0.3 ns
+before a core-clock edge in this run (the balanced tree moved that edge).
+``stage1``'s output feeds ``stage2``'s D and, along scan chain, the scan
+data pin of ``bin_data[48]``, whose scan enable is low. Reading the report
+and the netlist's fan-in, we take all three as the asynchronous assertion
+of a reset that the synchronizer is built for and a check on an unselected
+scan input, not as a functional fault. The report names no pin, so the
+verdict can't tell them apart yet; the check stays failing and is listed in
+the README.
 At zero delay ``scan_shift`` passes every chain (24 chains of the top, 1,484
 shifts, and the partition's 4) and ``netlist_bist`` ends in BENCH PASS (run
 folders ``build/sdf_sim/zero/scan`` and ``build/sdf_sim/zero/gate_sim``).
