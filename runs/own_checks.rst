@@ -254,7 +254,7 @@ The three are ``u_rd_reset.stage1`` and ``stage2``, the core-clock reset
 synchronizer of the pixel FIFO's read side, and ``u_image.u_frame.bin_data[48]``.
 The pulse resets ``u_wr_reset`` and then ``u_rd_reset`` asynchronously, 0.3 ns
 before a core-clock edge in this run (the balanced tree moved that edge).
-``stage1``'s output feeds ``stage2``'s D and, along scan chain, the scan
+``stage1``'s output feeds ``stage2``'s D and, along the scan chain, the scan
 data pin of ``bin_data[48]``, whose scan enable is low. Reading the report
 and the netlist's fan-in, we take all three as the asynchronous assertion
 of a reset that the synchronizer is built for and a check on an unselected
