@@ -534,3 +534,12 @@ signoff.rst.
      - n/a
      - 0, main rules
      - SIGNOFF PASS, 31 passed, record 18 of 18; release 1.2
+   * - sdf4 (scan shift and BIST with the layout's delays; part_run24, top_run29)
+     - both
+     - gate-level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scan of both levels passes at both corners, BIST passes at fast; BIST at slow fails the timing-check verdict on 3 checks at a pix_rst_n pulse (runs/own_checks.rst)
