@@ -183,6 +183,18 @@ took about 2 h at two threads and one of power_search about 40 minutes. The same
 (``make -f tools/netlist_sim.mk rtl_power``) give the same counts in 12 s a
 run and a seed.
 
+On the release 1.2 netlists (part_run24 and top_run29, run power6) the six
+runs went side by side in folders of their own (``make -j 6 -k
+netlist_power``, 17:07 on 2026-12-24), beside the top's whole sign-off and
+release. The three power runs passed with the same counts as power5 (XMON
+samples 317,771, 317,130 and 318,694; 4 power cycles, 10 changes) in about
+1 h 50 min. The three power_search runs were stopped at 17:35, when memory
+ran short during the top's release run (six simulations of 4 to 7 GB
+each beside sign-off left 2.3 GB), and were run again side by side at
+19:09 (``make -j 3 -k netlist_power_power_search_seed1 ...``), ending at
+19:39 with BENCH, POWERX (8 power cycles, 17 changes) and XMON (200,996
+samples) PASS from every seed.
+
 The new check was seen to fail on the RTL with the search's abort turned
 off (``running && abort`` made false in a copy of ``top_search.sv``)::
 

@@ -543,3 +543,12 @@ signoff.rst.
      - n/a
      - n/a
      - scan of both levels passes at both corners, BIST passes at fast; BIST at slow fails the timing-check verdict on 3 checks at a pix_rst_n pulse (runs/own_checks.rst)
+   * - power6 (power-cycle runs of the release 1.2 netlists, seeds 1 to 3, side by side)
+     - both
+     - gate-level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power and power_search PASS from every seed; power_search stopped once for memory and run again
