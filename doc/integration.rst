@@ -100,7 +100,7 @@ power state table has two states, ``run`` (both on) and ``search_off``
 
 The block's power on the peak window of the workload and its static drop at
 the taps are recorded with the whole sign-off runs in ``runs/signoff.rst``
-(top_whole7 for the block, part_whole4 for one partition).
+(top_whole8 for the block, part_whole5 for one partition, release 1.2).
 
 
 Clocks
