@@ -112,7 +112,14 @@ POPPY_SDF = timeout $(SDF_TIMEOUT) $(POPPY) sim --threads $(SDF_THREADS) --build
   --seed $(SDF_SEED) --cache $(SDF_DIR)/cache +neg_tchk -tchk_xgen -tchk_report_limit $(SDF_TCHK_LIMIT)
 sdf_verdict = python3 $(ROOT)/tb/gate/check_sim.py --name $(2) --log $(1)/sim.log --status $$status --expect "$(3)"; \
   bench=$$?; python3 $(ROOT)/tb/gate/sdf_check.py --name $(2) --log $(1)/sim.log --files $(4) \
-  --tchk-report $(1)/tchk.rpt --settle-ns $(5) && test $$bench = 0
+  --tchk-report $(1)/tchk.rpt --settle-ns $(5) --waivers $(ROOT)/tb/gate/sdf_waivers.tsv $(6) && test $$bench = 0
+
+# the verdict reads the same SDF files, to name each violation's pin, and the
+# netlists, for the waivers' conditions (annotations, corner)
+sdf_check_files = --mtm $(SDF_MTM_$(2)) $(subst -sdf $(SDF_MTM_$(2)):,--sdf ,$(1))
+sdf_partition_netlists = --netlist $(1)=$(SDF_PARTITION_FINAL).v
+sdf_top_netlists = --netlist $(1)=$(SDF_TOP_FINAL).v \
+  $(foreach copy,$(SDF_COPIES),--netlist $(1).$(copy)=$(SDF_PARTITION_FINAL).v)
 
 # scan shift (level, corner); the shift clock is the bench's 40 ns, as in
 # the shift constraints
@@ -121,11 +128,13 @@ SDF_SCAN_SRAMS_search_partition := $(SDF_PARTITION_SRAMS)
 SDF_SCAN_DEFINES_search_partition :=
 SDF_SCAN_FILES_search_partition = $(call sdf_partition_files,scan_shift_tb.dut,$(1))
 SDF_SCAN_COUNT_search_partition := 1
+SDF_SCAN_NETLIST_ARGS_search_partition = $(call sdf_partition_netlists,scan_shift_tb.dut)
 SDF_SCAN_NETLISTS_monal_pe := $(SDF_TOP_FINAL).v $(SDF_PARTITION_FINAL).v
 SDF_SCAN_SRAMS_monal_pe := $(SDF_SRAMS)
 SDF_SCAN_DEFINES_monal_pe := +define+SCAN_TOP
 SDF_SCAN_FILES_monal_pe = $(call sdf_top_files,scan_shift_tb.dut,$(1))
 SDF_SCAN_COUNT_monal_pe := $(SDF_TOP_FILE_COUNT)
+SDF_SCAN_NETLIST_ARGS_monal_pe = $(call sdf_top_netlists,scan_shift_tb.dut)
 SDF_SCAN_PERIOD_NS := 40
 
 define sdf_scan_run
@@ -143,11 +152,15 @@ sdf_scan_$(1)_$(2): $(SDF_DIR)/sim/$(2).done
 	  $$(call SDF_SCAN_FILES_$(1),$(2)) -tchk_report $(SDF_DIR)/scan_$(1)_$(2)/tchk.rpt \
 	  > $(SDF_DIR)/scan_$(1)_$(2)/sim.log 2>&1 || status=$$$$?; \
 	grep -E '^(PASS|FAIL)' $(SDF_DIR)/scan_$(1)_$(2)/sim.log; \
-	$$(call sdf_verdict,$(SDF_DIR)/scan_$(1)_$(2),$$@,PASS scan shift,$(SDF_SCAN_COUNT_$(1)),$(SDF_SCAN_PERIOD_NS))
+	$$(call sdf_verdict,$(SDF_DIR)/scan_$(1)_$(2),$$@,PASS scan shift,$(SDF_SCAN_COUNT_$(1)),$(SDF_SCAN_PERIOD_NS),\
+	  $$(call sdf_check_files,$$(call SDF_SCAN_FILES_$(1),$(2)),$(2)) $$(SDF_SCAN_NETLIST_ARGS_$(1)))
 endef
 
 # BIST over AXI4-Lite (corner) at the functional clocks; the bench's inputs
 # from clk and pix_clk come with their clock's mean arrival
+# The function bench holds scan_en low through the whole BIST run
+# (tb/monal_pe_tb.sv gives it no other value).
+SDF_BIST_SCAN_ENABLE := scan_en
 SDF_BENCH_FILES = $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 define sdf_bist_run
 .PHONY: sdf_bist_$(1)
@@ -159,7 +172,10 @@ sdf_bist_$(1): $(SDF_DIR)/sim/$(1).done
 	  +test=bist +period_ns=$(SDF_PERIOD_NS) +pix_ns=$(SDF_PIX_NS) $$(call sdf_top_files,monal_pe_tb.dut,$(1)) \
 	  -sdf $(SDF_MTM_$(1)):monal_pe_tb.dut=$(SDF_DIR)/sim/inputs_$(1).sdf -tchk_report $(SDF_DIR)/bist_$(1)/tchk.rpt \
 	  > $(SDF_DIR)/bist_$(1)/sim.log 2>&1 || status=$$$$?; \
-	$$(call sdf_verdict,$(SDF_DIR)/bist_$(1),$$@,BENCH PASS,$(SDF_BIST_FILE_COUNT),$(SDF_PERIOD_NS))
+	$$(call sdf_verdict,$(SDF_DIR)/bist_$(1),$$@,BENCH PASS,$(SDF_BIST_FILE_COUNT),$(SDF_PERIOD_NS),\
+	  $$(call sdf_check_files,$$(call sdf_top_files,monal_pe_tb.dut,$(1)) \
+	  -sdf $(SDF_MTM_$(1)):monal_pe_tb.dut=$(SDF_DIR)/sim/inputs_$(1).sdf,$(1)) \
+	  $$(call sdf_top_netlists,monal_pe_tb.dut) --scan-enable-low $(SDF_BIST_SCAN_ENABLE))
 endef
 
 $(foreach level,search_partition monal_pe,$(foreach corner,$(SDF_CORNERS),$(eval $(call sdf_scan_run,$(level),$(corner)))))
