@@ -254,25 +254,56 @@ and the fast corner).
 
 On the release 1.2 layouts (part_run24 and top_run29, run sdf4) the scan
 runs of both levels and BIST at the fast corner pass, and BIST at the slow
-corner ends in BENCH PASS but fails the timing-check verdict on three
-violations at one instant, when the bench pulses ``pix_rst_n`` after the
-capture::
+corner ends in BENCH PASS but failed the timing-check verdict of that time
+on three violations at one instant, when the bench pulses ``pix_rst_n`` after
+the capture::
 
     sdf_bist_slow FAIL: 3 timing violations (3 $setup), first $setup at
       monal_pe_tb.dut.u_image.u_capture.u_rd_reset.stage1$_DFF_PN0_ (sg13g2_sdfrbpq_1)
       at 864246.028 ns, short by 32 ps
 
-The three are ``u_rd_reset.stage1`` and ``stage2``, the core-clock reset
-synchronizer of the pixel FIFO's read side, and ``u_image.u_frame.bin_data[48]``.
-The pulse resets ``u_wr_reset`` and then ``u_rd_reset`` asynchronously, 0.3 ns
-before a core-clock edge in this run (the balanced tree moved that edge).
-``stage1``'s output feeds ``stage2``'s D and, along the scan chain, the scan
-data pin of ``bin_data[48]``, whose scan enable is low. Reading the report
-and the netlist's fan-in, we take all three as the asynchronous assertion
-of a reset that the synchronizer is built for and a check on an unselected
-scan input, not as a functional fault. The report names no pin, so the
-verdict can't tell them apart yet; the check stays failing and is listed in
-the README.
+The simulator's report names the instance and the kind of check, not the
+pin. The verdict now finds the pin and edge in the SDF that the run applied:
+the check of that instance and kind whose limit, in the values that the run
+simulates, equals the reported limit to the picosecond; where none or more
+than one pin fits, the violation fails. It then accepts a violation only
+where a row of ``tb/gate/sdf_waivers.tsv`` names its check, edge and pin and
+the row's condition holds in the final netlists. Two rows stand, each with
+its reason in the file:
+
+- ``$setup`` on SCD (either edge), in a run that holds ``scan_en`` low from
+  start to end, on a flop whose SCE the verdict traces through buffers alone
+  to that port. With SCE low the cell's multiplexer selects D; the kit's
+  cell model checks SCD whatever SCE is. Only the BIST runs give the verdict
+  ``--scan-enable-low scan_en``: the function bench gives ``scan_en`` no
+  value but 0.
+- ``$setup`` on the falling edge of D of a ``stage2`` flop whose D is the Q
+  of a flop with its D tied high (so that Q falls only under that flop's
+  asynchronous reset), where both flops' RESET_B are one net through
+  buffers alone: the reset synchronizer's assertion, which the same reset
+  overrides at that edge. The rising edge, at the reset's release, is clocked
+  and stays checked.
+
+Run again on sdf4's simulation outputs (run sdf4b, the verdict alone), the
+three are::
+
+    waived (line 15, scan-enable-low): $setup negedge SCD of ...u_rd_reset.stage1$_DFF_PN0_ at 864246.028 ns, short by 32 ps
+    waived (line 16, reset-assertion): $setup negedge D of ...u_rd_reset.stage2$_DFF_PN0_ at 864246.045 ns, short by 45 ps
+    waived (line 15, scan-enable-low): $setup negedge SCD of ...u_frame.bin_data[48]$_DFFE_PP_ at 864246.045 ns, short by 45 ps
+    255 timing violations, 252 of them before 8 ns, 3 later ones waived
+    sdf_bist_slow PASS
+
+and the other five runs of sdf4 pass the new verdict too. It was seen to
+fail on bad inputs built from sdf4's files (folder ``/tmp/sdfbad``, not
+kept): without ``--scan-enable-low`` (the two SCD rows not waived); with
+``--scan-enable-low test_mode`` (SCE reaches ``scan_en``, not
+``test_mode``); with stage2's limit changed to that of its rising D edge (no
+waiver row); with a limit that no check of the instance has (pin not
+identified); with a copy of the top netlist where ``stage1``'s D is a
+synchronizer's output instead of the tie cell (not tied high); and with a
+copy where ``stage2``'s RESET_B is another reset net (different resets).
+Each ended in ``sdf_bist_slow FAIL``.
+
 At zero delay ``scan_shift`` passes every chain (24 chains of the top, 1,484
 shifts, and the partition's 4) and ``netlist_bist`` ends in BENCH PASS (run
 folders ``build/sdf_sim/zero/scan`` and ``build/sdf_sim/zero/gate_sim``).

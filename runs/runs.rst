@@ -552,3 +552,12 @@ signoff.rst.
      - n/a
      - n/a
      - power and power_search PASS from every seed; power_search stopped once for memory and run again
+   * - sdf4b (the verdict of the SDF runs, now naming each violation's pin, on sdf4's simulation outputs)
+     - both
+     - gate-level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all six runs PASS; BIST at slow: 3 violations after 8 ns waived (two on unselected scan data pins, one on a reset synchronizer's second stage at the reset's assertion)
