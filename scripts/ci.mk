@@ -56,13 +56,15 @@ ci-own: ci-monal_pe
 # Whole sign-off of every level, partition first, from a clean checkout.
 # It runs outside CI; its failures are the next work. The six power-cycle
 # runs of the final netlist (two runs, three seeds, about two hours for the
-# longest) go side by side with the two sign-off runs, one after the other,
-# which keeps 8 cores for sign-off and one core a simulation on 16.
+# longest) go beside the two sign-off runs, one after the other: four at a
+# time while sign-off runs, and the last two as it ends. All six beside the
+# top's sign-off left 2.3 GB free of 48 GB (power6), so four at a time
+# keeps memory for it; 8 cores go to sign-off and one to each simulation.
 .PHONY: signoff signoff_levels
 signoff:
 	$(MAKE) DESIGN=search_partition finish views
 	$(MAKE) DESIGN=monal_pe finish
-	$(MAKE) -j 7 -k signoff_levels netlist_power
+	$(MAKE) -j 5 -k signoff_levels netlist_power
 	$(MAKE) -k layout_checks scan_shift netlist_xcheck netlist_bist handoff sdf_sim compare_boundary
 
 signoff_levels:
