@@ -561,3 +561,12 @@ signoff.rst.
      - n/a
      - n/a
      - all six runs PASS; BIST at slow: 3 violations after 8 ns waived (two on unselected scan data pins, one on a reset synchronizer's second stage at the reset's assertion)
+   * - signoff_clean1 (make signoff NUM_CORES=8 from a clean checkout of 8b22a2c, 20:28 to 23:57)
+     - both
+     - GDS
+     - +0.199
+     - 0
+     - +0.111
+     - n/a
+     - 0, main rules
+     - both SIGNOFF PASS (record 17/17, 18/18), six power-cycle runs PASS, own checks PASS (flat +0.113/+0.102, handoff 28, sdf_sim, BOUNDARY PASS); exit 0 in 3 h 29 min; release 1.2, tag v1.2

@@ -454,3 +454,36 @@ the top's beside the gate-level power-cycle runs::
     SIGNOFF PASS monal_pe: 31 passed; not applicable: frozen, rebuilt, faults
 
 The partition's release took 30 minutes and the top's 27.
+
+Release 1.2 from a clean checkout (signoff_clean1)
+--------------------------------------------------
+
+``make signoff NUM_CORES=8`` in a fresh clone of commit 8b22a2c, with its own
+``build`` folder, ran from 20:27:59 to 23:56:34 on 2026-12-24 (3 h 29 min) on
+this 15-core, 48 GB machine and ended with exit 0
+(log excerpts below are from that run's output). It built both layouts from
+the committed files (about 6 minutes), ran the two whole sign-offs one after
+the other beside the six gate-level power-cycle runs (at most four at a time),
+then the project's own checks::
+
+    SIGNOFF PASS search_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+      setup_slack_ns=1.3977 hold_slack_ns=0.14617 power_mw=50.902 die_area_um2=1.3052e+06
+    SIGNOFF PASS monal_pe: 30 passed; not applicable: lock, frozen, rebuilt, faults
+      setup_slack_ns=0.19926 hold_slack_ns=0.11142 power_mw=266.66 die_area_um2=7.7152e+06
+    PASS  record       17 of 17 items passed / 18 of 18 items passed
+    netlist_power_power_search_seed1..3 PASS, netlist_power_power_seed1..3 PASS
+    FLAT TIMING PASS (func slow setup 0.113, func fast hold 0.102)
+    SUPPLY CHECK PASS / IR SUM PASS / UTILIZATION CHECK PASS (both levels)
+    PASS scan shift: 24 chains, 1484 shifts / netlist_xcheck PASS / netlist_bist PASS
+    HANDOFF PASS: 28 checks
+    sdf_scan_* PASS (both levels, both corners), sdf_bist_slow PASS (3 waived), sdf_bist_fast PASS
+    BOUNDARY PASS: no pin reads more than 0.020 ns better through the view
+
+Both levels reproduced part_whole5 and top_whole8 exactly (slacks, power,
+die). The lock item reads "not applicable" in the clone, which has no locked
+copy beside it; ``signoff lock`` in the working tree passes (LOCK PASS, 0 of
+9 locked files changed). The power_search runs took
+about 25 minutes each and the power runs about 2 hours each, and the own
+checks ran after the last of them. The lowest available memory while it ran
+was 8.5 GB, with other work beside it (a one-minute log of the machine's
+free memory).

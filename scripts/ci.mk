@@ -55,11 +55,10 @@ ci-own: ci-monal_pe
 
 # Whole sign-off of every level, partition first, from a clean checkout.
 # It runs outside CI; its failures are the next work. The six power-cycle
-# runs of the final netlist (two runs, three seeds, about two hours for the
-# longest) go beside the two sign-off runs, one after the other: four at a
-# time while sign-off runs, and the last two as it ends. All six beside the
-# top's sign-off left 2.3 GB free of 48 GB (power6), so four at a time
-# keeps memory for it; 8 cores go to sign-off and one to each simulation.
+# runs of the final netlist (two runs, three seeds) go beside the two
+# sign-off runs, one after the other, at most four simulations at a time:
+# all six beside the top's sign-off left 2.3 GB free of 48 GB (power6).
+# Sign-off takes 8 threads and each simulation 4.
 .PHONY: signoff signoff_levels
 signoff:
 	$(MAKE) DESIGN=search_partition finish views
