@@ -234,6 +234,8 @@ include scripts/handoff.mk
 -include tools/netlist_sim.mk
 -include tools/layout_checks.mk
 -include tools/sdf_sim.mk
+-include tools/gating_sim.mk
+include tools/equiv_release.mk
 
 # Pictures of the routed top (the README's) and partition, scaled from the
 # final images.

@@ -247,3 +247,73 @@ its tap script:
   tap now runs from its own row out to the die edge through a cut in the
   outer rows, and the taps of one edge stand apart. The grid, DRC and LVS
   checks of the top's sign-off and its static drop at the taps cover it.
+
+Clock gating
+------------
+
+A first draft of the clock gating planned for release 2.0 gated whole units
+on their busy flags and on the schedule of other units. Working cases
+through it found four serious faults. The plan now gates only groups of
+registers on their own load conditions, and each fault has runs that must
+pass on the gated RTL and netlists. The runs of ``tb/gating`` are
+``make gating_sim`` (RTL, in CI) and ``make gating_sim GATING_DESIGN=netlist``
+(final netlists); the others are runs of the function bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 5 32 32 26
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - S
+     - The image unit gated during a search stopped ``u_sil`` reads for
+       the overlapping refine, stopped the pixel FIFO's read side (an
+       overflow after about 320 cycles, the frame not counted) and lost
+       an ARM pulse. The sorter gated between searches never cleared
+       ``list_pending``, so SEARCH was refused for ever.
+     - No gate opens on a unit's busy flag or on another unit's schedule.
+       Each enable is its own registers' load condition.
+     - workload and refine_overlap (refine during search 2, a third
+       search); ``overlap_frame`` of ``tb/gating`` (ARM and a frame
+       during search 1 and during search 2 with refine 1 running:
+       FRAMES counts the dropped frames, refines 1 to 3 equal the model,
+       search 3 starts)
+   * - G2
+     - S
+     - Pulses set on the edge where a busy flag falls (the broadcast's
+       ``done`` and ``map_wr_valid`` of word 1023, ``evt_search_done``,
+       ``list_load``, ``frame_end``) stayed high when the gate closed.
+       ``part_min_tree`` left unclocked after ``sums_valid`` gave an
+       unknown score after power-on.
+     - Registers written in every cycle stay on the free clock.
+     - power from seeds 1 to 3 on the RTL and the netlist (rtl_power,
+       netlist_power); ``power_events`` of ``tb/gating``, seeds 1 to 3
+       (a broadcast while ON, a search, power cycles with rebroadcast and
+       SEARCH at once, every interrupt cleared and read back)
+   * - G3
+     - S
+     - Registered ready outputs froze: ``pt_ready`` never rose if its
+       FIFO's gate waited for a push, and ``mem_rready`` stuck at 1 after
+       an abort with bursts in flight left ``outstanding`` non-zero and
+       ``search_busy`` high.
+     - Handshake registers stay on the free clock.
+     - ``fault_in_flight`` of ``tb/gating`` (a supply fault in cycles with
+       exactly eight bursts outstanding, then a search that matches the
+       model); power (a fault during a 16-template search)
+   * - G4
+     - S
+     - BIST through request-only enables: ``bist_start`` cleared the map
+       and silhouette flags a cycle before ``bist_en`` rose, so the clear
+       was lost; ``bist_en_q`` missed its edge, so the first window write
+       after BIST was dropped; the window read's two-cycle capture left
+       ``image_pending`` set.
+     - The SRAM wrappers' control, ``img_schedule``'s flags and the window
+       read pipeline stay on the free clock.
+     - bist (SEARCH refused after BIST until a new map); ``bist_window`` of
+       ``tb/gating`` (BIST then a window write and read-back on each of the
+       five window memories, a read first after BIST, a new map and a
+       search)

@@ -570,3 +570,21 @@ signoff.rst.
      - n/a
      - 0, main rules
      - both SIGNOFF PASS (record 17/17, 18/18), six power-cycle runs PASS, own checks PASS (flat +0.113/+0.102, handoff 28, sdf_sim, BOUNDARY PASS); exit 0 in 3 h 29 min; release 1.2, tag v1.2
+   * - gating1, gating2, gating3 (clock-gating bench, tb/gating; RTL of 8b22a2c, final netlists of part_run24 and top_run29, RTL at its landing)
+     - both
+     - RTL, gate-level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 of 6 GATING PASS in each (4 min 21 s RTL, 28 min 37 s netlists); seen to fail on ten injected faults (gating_faults)
+   * - eqrel1, eqrel_bad (equivalence of the synthesized netlist with the RTL of v1.2)
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - EQUIVALENT at both levels on the same RTL; NOT-EQUIVALENT on a gated copy with one enable term dropped

@@ -43,7 +43,7 @@ ci-monal_pe: ci-search_partition
 # the project's own checks of the final netlists and layouts, after both
 # levels are routed: supplies and clamps, flat timing, utilization, scan
 # shift through every chain, the four-state runs of the netlist (X after
-# reset, BIST), and the hand-off views. The power-cycle runs take the RTL
+# reset, BIST), the clock-gating runs on the RTL, and the hand-off views. The power-cycle runs take the RTL
 # here, with every partition register and bank word lost while VDD_SRCH is
 # off, from three seeds (seconds each); on the netlist they take 40 to 100
 # minutes a run and a seed, which CI's time has no room for, so they run in
@@ -51,7 +51,7 @@ ci-monal_pe: ci-search_partition
 .PHONY: ci-own
 ci: ci-own
 ci-own: ci-monal_pe
-	$(MAKE) -k supplies flat_timing utilization scan_shift netlist_xcheck netlist_bist rtl_power handoff
+	$(MAKE) -k supplies flat_timing utilization scan_shift netlist_xcheck netlist_bist rtl_power gating_sim handoff
 
 # Whole sign-off of every level, partition first, from a clean checkout.
 # It runs outside CI; its failures are the next work. The six power-cycle
