@@ -228,9 +228,10 @@ clock.
      - 4 axil_aclk cycles (64 ns)
      - The AXI4-Lite handshake and holding registers only.
    * - ``pix_rst_n``
-     - 4 pix_clk cycles (160 ns)
-     - The pixel side and the whole pixel FIFO. The frame in progress is
-       aborted and counted.
+     - 4 pix_clk cycles (160 ns at 25 MHz)
+     - The pixel side and the whole pixel FIFO. A frame being taken is
+       aborted and counted, and a frame being dropped is counted as dropped
+       only.
 
 The chip must reset the template store's read channel with ``rst_n``, because
 read data still in flight cannot be told from new data. Each reset may be

@@ -58,7 +58,9 @@ from the block.
      - in
      - core_clk
      - north
-     - Read data. A response other than OKAY sets ERROR.mem_error.
+     - Read data. A response other than OKAY sets ERROR.mem_error. The
+       beat's data are used as they come, so the results of that search or
+       refine are undefined.
    * - ``thru_in_valid``, ``thru_in_ready``
      - in, out
      - core_clk
@@ -83,7 +85,7 @@ from the block.
      - in
      - (pix_clk)
      - west
-     - Pixel clock, 25 MHz, asynchronous to clk.
+     - Pixel clock, 25 MHz at most, asynchronous to clk.
    * - ``pix_rst_n``
      - in
      - async
@@ -243,8 +245,10 @@ Silhouette
 Centroid
   Over the whole opened 160 x 128 image: x = floor(sum of x / count) and
   y = floor(sum of y / count). With tracking on, the next accepted frame
-  uses crop_x = min(max(x - 64, 0), 32). A frame with no set pixel leaves
-  the centroid and crop_x as they were.
+  uses crop_x = min(max(x - 64, 0), 32). Before the first centroid, x is 0,
+  so the first tracked frame crops at column 0. A frame with no set pixel
+  leaves x, y and valid as they were, so the next tracked frame crops as
+  before, and CENTROID.crop_x shows the crop of that frame.
 
 Distance map
   A silhouette pixel is an edge pixel when one of its four neighbours is
@@ -285,7 +289,11 @@ Registers
 
 Byte addresses. Reserved bits read 0 and ignore writes. A read of an
 address that is not listed returns 0 with OKAY; a write to it is ignored
-with OKAY.
+with OKAY. Every register without a stated reset value resets to 0, and
+COMMAND and MW_CMD read 0. STATUS shows the units' state, so after rst_n
+its power fields show the sequencer's reset state, WAIT_OFF with a power
+change pending, and bit 16 reads 1 until srch_pwr_good has passed its
+synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +318,9 @@ with OKAY.
      - 0 armed, 1 capture_busy, 2 sil_valid, 3 chamfer_busy, 4 map_valid,
        5 broadcast_busy, 6 map_loaded, 7 search_busy, 8 refine_busy,
        9 results_valid, 10 list_pending, 11 bist_busy, 12 bist_done,
-       15:13 power state, 16 srch_pwr_good as synchronized, 17 power request
-       pending.
+       15:13 power state, 16 srch_pwr_good as synchronized, 17 power change
+       pending (the sequencer has not yet reached the state that POWER.on
+       asks for, ON or OFF).
    * - 0x00C
      - ERROR
      - RW1C
@@ -321,7 +330,7 @@ with OKAY.
      - IRQ_STATUS
      - RW1C
      - Sticky: 0 map_ready, 1 search_done, 2 refine_done, 3 bist_done,
-       4 power_on, 5 power_off, 6 error (any ERROR bit set).
+       4 power_on, 5 power_off, 6 error (set when an ERROR bit is set).
    * - 0x014
      - IRQ_ENABLE
      - RW
@@ -379,7 +388,8 @@ with OKAY.
    * - 0x054
      - MW_ADDR
      - RW
-     - 8:0 word address.
+     - 8:0 word address. MW_SELECT must be 0 to 4, and MW_ADDR below the
+       selected memory's depth (512 for the map halves, 256 for the others).
    * - 0x058, 0x05C
      - MW_WDATA_LO, MW_WDATA_HI
      - RW
@@ -391,7 +401,8 @@ with OKAY.
    * - 0x064, 0x068
      - MW_RDATA_LO, MW_RDATA_HI
      - RO
-     - Data of the last window read.
+     - Data of the last window read. MW_RDATA_HI reads 0 after a u_rowacc
+       read.
    * - 0x070
      - BIST_STATUS
      - RO
@@ -436,10 +447,10 @@ Capture
   starts while unarmed, or while armed with the silhouette in use, is
   dropped and counted in FRAMES, and ARM stays set in the second case. An
   accepted frame clears sil_valid, map_valid and map_loaded at its first
-  word. A frame ends after 81,920 words of four pixels; a pix_sof before
-  that, or a reset of either side, aborts it and counts it, and the
-  silhouette stays invalid. At the end sil_valid is set and the chamfer
-  starts.
+  word. A frame ends after 81,920 words of four pixels. A pix_sof before
+  that, or pix_rst_n, aborts it and counts it, and rst_n aborts it and
+  clears FRAMES. In each case the silhouette stays invalid. At the end
+  sil_valid is set and the chamfer starts.
 
 Load through the window
   Software can write a silhouette into u_sil through the memory window and
@@ -456,9 +467,11 @@ Chamfer and broadcast
 
 Search
   SEARCH is accepted when the partitions are ON, map_valid and map_loaded are
-  set, no search or BIST runs and no record list is pending. Otherwise it is
-  refused with ERROR.search_refused; with a template count that is not a
-  positive multiple of 4 it is refused with ERROR.count_invalid.
+  set, no search or BIST runs, no record list is pending and the template
+  count is a positive multiple of 4. Otherwise it is refused.
+  ERROR.count_invalid is set alone when the block is otherwise ready and
+  only the count is wrong, and any other refusal sets ERROR.search_refused
+  alone.
   TEMPLATE_BASE, TEMPLATE_COUNT, WINDOW and SIL_BASE are taken at the start,
   so writes during a search affect only the next one. A refine fetch has
   priority on the memory port, so a search that overlaps a refine runs
@@ -490,15 +503,17 @@ Power
   power-up broadcasts the map again from its first word. A search cut by
   the loss is abandoned too: STATUS.search_busy clears once the template
   bursts already asked for have returned, neither search_done nor
-  refine_done follows, and the RESULT registers keep the last refine.
+  refine_done follows, and the RESULT registers keep the last refine. The
+  first arrival in OFF after rst_n sets no power_off.
 
 Memory BIST
   BIST is accepted only when capture, chamfer, broadcast, search, refine and
   the memory window are idle and no power change is pending; else
   ERROR.bist_refused. It runs March C- on the five top memories and, if the
-  partitions are ON, on their 16 banks; otherwise those bits of BIST_NOTRUN
-  are set. At the end done is set and IRQ bist_done. A BIST run clears
-  map_valid, map_loaded and sil_valid.
+  partitions are ON, on their 16 banks. Banks that were off at the start, or
+  whose run a loss of power-good cuts, read as not run in BIST_NOTRUN and
+  set no fail bit. At the end done is set and IRQ bist_done. A BIST run
+  clears map_valid, map_loaded and sil_valid.
 
 Memory window
   MW_CMD acts only when capture, chamfer, broadcast, search, refine and
@@ -527,8 +542,10 @@ Requests that meet
    * - MW_CMD with any engine busy
      - Refused.
    * - A register write in the same cycle as the core updates that register
-     - Only status bits are written by the core; a write-one-to-clear and a
-       new event in the same cycle leave the bit set.
+     - Only status bits and POWER.on are written by the core. A
+       write-one-to-clear and a new event in the same cycle leave the bit
+       set, and a loss of power-good in the cycle of a POWER write leaves
+       POWER.on at 0.
    * - Refine fetch and search fetch on the memory port
      - The refine's fetch goes first; the search waits between bursts.
    * - COMMAND bits together
@@ -559,9 +576,10 @@ Resets
        its response may or may not take effect. Core registers, the power
        request and the engines are unchanged.
    * - ``pix_rst_n``
-     - 4 pix_clk cycles (160 ns)
-     - The pixel side and the whole FIFO. A frame in progress is aborted and
-       counted; the core side keeps running.
+     - 4 pix_clk cycles (160 ns at 25 MHz)
+     - The pixel side and the whole FIFO. A frame being taken is aborted and
+       counted, and a frame being dropped is counted as dropped only. The
+       core side keeps running.
 
 After the last reset ends, the first access may come in the next cycle of
 its clock. The pixel port takes a pix_sof in the first pix_clk cycle after

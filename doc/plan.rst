@@ -120,8 +120,9 @@ Chamfer
 An edge pixel is a silhouette pixel with a clear 4-neighbour. The map starts
 at 0 on edge pixels and 15 elsewhere. A forward raster pass and a backward
 pass with weights 3 (axial) and 4 (diagonal) then run at one pixel a cycle,
-saturating at 15. Two passes over 128 x 128 pixels take 32,768 cycles, about
-262 us.
+saturating at 15. Each row takes 133 cycles, and the forward pass starts with
+three preload rows of 5 cycles, so the two passes take
+2 x 128 x 133 + 15 = 34,063 cycles, about 272 us.
 
 Even map rows live in ``u_map_even`` and odd rows in ``u_map_odd``, so while
 a pass updates a row in one macro it reads the neighbouring row from the
@@ -430,22 +431,23 @@ alone does at the ports, and its minimum length, is given in "Monal-PE
 interface", section Resets. Here we give the internal effect and the reason
 each length is enough.
 
-================  =========================
+================  ==================================
 Reset             Minimum length
-================  =========================
+================  ==================================
 ``rst_n``         16 core_clk cycles, 128 ns
 ``axil_rst_n``    4 axil_aclk cycles, 64 ns
-``pix_rst_n``     4 pix_clk cycles, 160 ns
-================  =========================
+``pix_rst_n``     4 pix_clk cycles, 160 ns at 25 MHz
+================  ==================================
 
 ``rst_n`` clears every core_clk register, the axil divider, the power
 sequencer (to WAIT_OFF, so the partitions are clamped and held in reset), the
 ``srch_pwr_req`` flop and the FIFO's read side. Through a synchronizer on
 pix_clk it also clears the FIFO's write side. The core's release takes
-two edges. The pixel side samples the reset at 40 ns, and 128 ns spans at
-least three pix_clk edges, so the write side is held in reset for at least
-two of its edges whatever the phase. The 16 cycles also cover the store's
-longest latency, and the store's read channel is reset with ``rst_n``.
+two edges. The write side's synchronizer is cleared asynchronously, so
+``rst_n`` needs no pix_clk edge while it is asserted, whatever the pixel
+clock's period. The write side is released two pix_clk edges after the
+core's release. The 16 cycles cover the store's longest latency, and the
+store's read channel is reset with ``rst_n``.
 
 The axil divider is reset only while ``rst_n`` and ``axil_rst_n`` are both
 asserted, so axil_clk and ``axil_aclk`` keep running through either reset
