@@ -83,16 +83,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
+      "+test=reset_core,reset_core_edge",
       "+test=reset_axil",
       "+test=reset_pix",
       "+test=reset_all +seed=3",
       "+test=power",
-      "+test=power_search",
-      "+test=bist",
+      "+test=power_search,result_clear",
+      "+test=bist,bist_images",
       "+test=thru +seed=2",
-      "+test=review",
-      "+test=refine_overlap",
+      "+test=review,burst_boundary",
+      "+test=refine_overlap,handover",
       "+test=srch_off"
     ]
   },

@@ -151,6 +151,47 @@ module monal_pe_xcheck_tb;
     .good      (srch_pwr_good)
   );
 
+  // Template store: every burst is answered with four beats, two cycles
+  // apart, with words that follow from their address. Read data stays
+  // unknown between beats.
+  bit store_on = 0;
+  int store_bursts [$];
+  int store_beat = 0;
+  bit store_gap = 0;
+
+  function automatic bit [31:0] store_word(int word);
+    return {8'(word % 97), 8'((3 * word) % 101), 8'((7 * word) % 89), 8'((5 * word) % 103)};
+  endfunction
+
+  always @(posedge clk) begin
+    if (store_on && rst_n === 1'b1) begin
+      if (mem_arvalid === 1'b1 && mem_arready === 1'b1)
+        store_bursts.push_back(int'(mem_araddr[31:2]));
+      if (mem_rvalid === 1'b1 && mem_rready === 1'b1) begin
+        store_beat++;
+        if (store_beat == 4) begin
+          store_beat = 0;
+          void'(store_bursts.pop_front());
+        end
+      end
+      store_gap = !store_gap;
+      if (store_bursts.size() > 0 && store_gap && (mem_rvalid !== 1'b1 || mem_rready === 1'b1)) begin
+        mem_rvalid <= #SKEW 1'b1;
+        mem_rdata <= #SKEW store_word(store_bursts[0] + store_beat);
+        mem_rresp <= #SKEW 2'b00;
+        mem_rlast <= #SKEW store_beat == 3;
+      end else if (mem_rvalid !== 1'b1 || mem_rready === 1'b1) begin
+        mem_rvalid <= #SKEW 1'b0;
+        mem_rdata <= #SKEW 'x;
+        mem_rlast <= #SKEW 1'b0;
+      end
+    end else if (store_on) begin
+      store_bursts.delete();
+      store_beat = 0;
+      mem_rvalid <= #SKEW 1'b0;
+    end
+  end
+
   int errors = 0;
 
   function automatic void fail(string message);
@@ -229,6 +270,53 @@ module monal_pe_xcheck_tb;
     fail($sformatf("%s: power state %0d not reached", what, state));
   endtask
 
+  task automatic wait_status(bit [31:0] bits, int limit, string what);
+    bit [31:0] status;
+    repeat (limit / 8) begin
+      reg_access(0, 12'h008, 0, status);
+      if ((status & bits) == bits)
+        return;
+    end
+    fail($sformatf("%s: STATUS bits 0x%08h not set", what, bits));
+  endtask
+
+  task automatic wait_irq(bit [31:0] bits, int limit, string what);
+    bit [31:0] status;
+    repeat (limit / 8) begin
+      reg_access(0, 12'h010, 0, status);
+      if ((status & bits) == bits) begin
+        reg_write(12'h010, bits);
+        return;
+      end
+    end
+    fail($sformatf("%s: IRQ_STATUS bits 0x%02h not set", what, bits));
+  endtask
+
+  // A search of four templates and its refine, on the map of the u_sil
+  // that a BIST left. RESULT_4 to RESULT_7 lie past the record count, and
+  // every bit of them must be known.
+  task automatic short_refine(string what);
+    bit [31:0] data;
+    reg_write(12'h004, 32'h04);
+    wait_status(32'h0000_1000, 20000, {what, ", BIST"});
+    reg_write(12'h004, 32'h08);
+    wait_status(32'h0000_0050, 200000, {what, ", map"});
+    reg_write(12'h030, 32'h0000_4000);
+    reg_write(12'h034, 4);
+    reg_write(12'h038, 32'h0000_1412);
+    reg_write(12'h03C, 32'h0001_0000);
+    reg_write(12'h004, 32'h02);
+    wait_irq(32'h04, 200000, {what, ", refine"});
+    expect_reg(12'h0C0, 32'h8000_00F0, 32'h8000_0040, {what, ", RESULT_INFO"});
+    for (int i = 4; i < 8; i++)
+      for (int half = 0; half < 2; half++) begin
+        reg_access(0, 12'h080 + 8 * i + 4 * half, 0, data);
+        if ($isunknown(read_word))
+          fail($sformatf("%s: RESULT_%0d_%s reads %h", what, i, half == 0 ? "A" : "B", read_word));
+      end
+    reg_write(12'h010, 32'h7F);
+  endtask
+
   // Resets, asserted and released between clock edges
 
   task automatic pulse_rst_n();
@@ -289,8 +377,9 @@ module monal_pe_xcheck_tb;
     pix_rst_n = 0;
     scan_en = 0;
     test_mode = 0;
-    mem_arready = 0;
+    mem_arready = 1;
     mem_rvalid = 0;
+    store_on = 1;
     thru_in_valid = 0;
     thru_out_ready = 1;
     pix_valid = 0;
@@ -320,6 +409,8 @@ module monal_pe_xcheck_tb;
     reg_write(12'h018, 1);
     wait_power(4, 4000, "power-up");
     exercise("partitions on");
+    short_refine("refine of four records");
+    exercise("after the refine");
     reg_write(12'h018, 0);
     wait_power(0, 4000, "power-down");
 
@@ -348,7 +439,7 @@ module monal_pe_xcheck_tb;
   end
 
   initial begin
-    #200us;
+    #2ms;
     fail("watchdog: the run did not end");
     $finish;
   end
