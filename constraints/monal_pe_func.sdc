@@ -5,7 +5,9 @@ create_clock -name core_clk -period 8.0 [get_ports clk]
 
 # The AXI4-Lite clock is the core clock through u_axil_gate, enabled on
 # every other edge, and the east neighbour takes it from the axil_aclk pin.
-create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 \
+# The gate passes one whole high phase of clk in two periods, so the clock
+# is high for 4 ns of 16.
+create_generated_clock -name axil_clk -source [get_ports clk] -edges {1 2 5} \
   [get_pins u_axil_gate.u_cell/GCLK]
 create_generated_clock -name axil_aclk -source [get_pins u_axil_gate.u_cell/GCLK] -divide_by 1 \
   [get_ports axil_aclk]
@@ -55,6 +57,10 @@ source /opt/signoff/sdc.tcl
 # The resets are asserted asynchronously and released through synchronizers,
 # and srch_pwr_good enters through a two-flop synchronizer. Each gets a zero
 # delay on the clock of its synchronizer only so that its bound is timed.
+# rst_n also enters the AXI4-Lite side's two-flop synchronizer on axil_clk,
+# and through the core flops that it clears it reaches the interrupt and
+# power request flops there. The same bound covers those paths: each carries
+# a level that the reset takes low, and either value taken is correct.
 set_input_delay 0.0 -clock core_clk [get_ports {rst_n axil_rst_n srch_pwr_good}]
 set_input_delay 0.0 -clock pix_clk [get_ports pix_rst_n]
 set async_inputs [get_ports {rst_n axil_rst_n pix_rst_n srch_pwr_good}]

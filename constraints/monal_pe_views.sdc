@@ -2,7 +2,7 @@
 
 # clocks
 create_clock -name core_clk -period 8.0 [get_ports clk]
-create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 \
+create_generated_clock -name axil_clk -source [get_ports clk] -edges {1 2 5} \
   [get_pins u_axil_gate.u_cell/GCLK]
 create_generated_clock -name axil_aclk -source [get_pins u_axil_gate.u_cell/GCLK] -divide_by 1 \
   [get_ports axil_aclk]

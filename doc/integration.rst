@@ -125,8 +125,9 @@ The east neighbour must clock its AXI4-Lite manager from the ``axil_aclk``
 pin, because the east ports are timed against that pin and every east output
 leaves a flop on axil_clk. The timing views carry its delay from ``clk`` as
 an arc but cannot express the division, so the chip's constraints must
-declare ``axil_aclk`` as a clock generated from ``clk`` and divided by 2 at
-that pin, as ``constraints/monal_pe_func.sdc`` does.
+declare ``axil_aclk`` at that pin as a clock generated from ``clk`` with the
+edges 1, 2 and 5 of ``clk`` (``-edges {1 2 5}``), high for 4 ns of every
+16, as ``constraints/monal_pe_func.sdc`` does.
 
 ``axil_aclk`` stops low while ``rst_n`` and ``axil_rst_n`` are both asserted,
 and it starts again a few core_clk edges after either is released, once the
@@ -223,7 +224,10 @@ clock.
      - 16 core_clk cycles (128 ns)
      - Every core_clk register, the power sequencer (partitions clamped, in
        reset, ``srch_pwr_req`` low), both sides of the pixel FIFO and the
-       beats on the through bus.
+       beats on the through bus. The AXI4-Lite side sees it at axil_aclk
+       edges through a two-flop synchronizer: its ready outputs are low from
+       the third edge, and every access held or taken before then is
+       answered SLVERR.
    * - ``axil_rst_n``
      - 4 axil_aclk cycles (64 ns)
      - The AXI4-Lite handshake and holding registers only.

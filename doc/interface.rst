@@ -105,7 +105,8 @@ from the block.
      - out
      - (axil_aclk)
      - east
-     - Forwarded AXI4-Lite clock, core clock divided by 2.
+     - Forwarded AXI4-Lite clock, core clock divided by 2: high for one
+       high phase of clk (4 ns) in every 16 ns.
    * - ``axil_rst_n``
      - in
      - async
@@ -167,6 +168,8 @@ from the block.
 The AXI4-Lite port has no ``prot`` signals and no write ordering beyond the
 standard's. Only full-word writes are defined: ``axil_wstrb`` must be 4'hF,
 and a write with any other strobe is answered SLVERR and has no effect.
+The port takes one access at a time and answers it four axil_aclk cycles
+after the handshake, or later while another access is answered.
 
 Ports of search_partition
 -------------------------
@@ -360,7 +363,8 @@ synchronizer.
    * - 0x030
      - TEMPLATE_BASE
      - RW
-     - 31:2 byte address of template 0; 1:0 read 0.
+     - 31:4 byte address of template 0; 3:0 read 0, so every burst starts
+       on a 16-byte boundary and none crosses a 4 KB boundary.
    * - 0x034
      - TEMPLATE_COUNT
      - RW
@@ -372,7 +376,7 @@ synchronizer.
    * - 0x03C
      - SIL_BASE
      - RW
-     - 31:2 byte address of template 0's silhouette; 1:0 read 0.
+     - 31:4 byte address of template 0's silhouette; 3:0 read 0.
    * - 0x040
      - SEARCH_CYCLES
      - RO
@@ -415,7 +419,9 @@ synchronizer.
    * - 0x080 + 8i
      - RESULT_i_A (i = 0 to 7)
      - RO
-     - 15:0 template, 27:16 search score, 31 valid.
+     - 15:0 template, 27:16 search score, 31 valid. RESULT_i_A and
+       RESULT_i_B read 0 in every field for i at or past the number of
+       records.
    * - 0x084 + 8i
      - RESULT_i_B
      - RO
@@ -443,7 +449,7 @@ Operation
 Capture
   ARM takes the next frame that starts with pix_sof, if the silhouette is
   free at that moment; armed then clears. The silhouette is free when no
-  chamfer, search, pending record list or refine uses it. A frame that
+  chamfer, search, pending record list, refine or BIST uses it. A frame that
   starts while unarmed, or while armed with the silhouette in use, is
   dropped and counted in FRAMES, and ARM stays set in the second case. An
   accepted frame clears sil_valid, map_valid and map_loaded at its first
@@ -456,8 +462,8 @@ Load through the window
   Software can write a silhouette into u_sil through the memory window and
   then write LOAD_DONE, which acts like the end of a capture: sil_valid is
   set, map_valid and map_loaded are cleared, and the chamfer starts.
-  LOAD_DONE is refused (ERROR.load_refused) while the silhouette is in use
-  or a capture is running.
+  LOAD_DONE is refused (ERROR.load_refused) while the silhouette is in use,
+  a BIST among them, or a capture is running.
 
 Chamfer and broadcast
   The chamfer sets map_valid and IRQ map_ready at its end. A broadcast of a
@@ -481,7 +487,10 @@ Record list and refine
   At a search's end its records, window and bases are copied into the
   refine's list when the list is free, and the refine starts. If a refine
   is still running, the records wait in the sorter (list_pending) and SEARCH
-  is refused until they are copied. At the refine's end results_valid and
+  is refused until they are copied. From a search's start to the end of the
+  refine of its records, STATUS shows search_busy, list_pending or
+  refine_busy at every read (refine_busy covers the cycle of the copy), and
+  the silhouette is in use. At the refine's end results_valid and
   IRQ refine_done are set, and the RESULT registers hold that refine until
   the next one ends.
 
@@ -508,16 +517,21 @@ Power
 
 Memory BIST
   BIST is accepted only when capture, chamfer, broadcast, search, refine and
-  the memory window are idle and no power change is pending; else
-  ERROR.bist_refused. It runs March C- on the five top memories and, if the
-  partitions are ON, on their 16 banks. Banks that were off at the start, or
-  whose run a loss of power-good cuts, read as not run in BIST_NOTRUN and
-  set no fail bit. At the end done is set and IRQ bist_done. A BIST run
-  clears map_valid, map_loaded and sil_valid.
+  the memory window are idle, no record list is pending and no power change
+  is pending; else ERROR.bist_refused. The capture is idle while no frame is
+  being taken, armed or not, and a frame or a broadcast that starts in the
+  cycle of the BIST command refuses it. It runs March C- on the five top
+  memories and, if the partitions are ON, on their 16 banks. Banks that were
+  off at the start, or whose run a loss of power-good cuts, read as not run
+  in BIST_NOTRUN and set no fail bit. At the end done is set and IRQ
+  bist_done. A BIST run clears map_valid, map_loaded and sil_valid, and from
+  its acceptance to its end the silhouette is in use, so a frame that starts
+  is dropped and counted with ARM kept, and LOAD_DONE is refused.
 
 Memory window
   MW_CMD acts only when capture, chamfer, broadcast, search, refine and
-  BIST are idle; else ERROR.window_refused and nothing is accessed. A read
+  BIST are idle and no record list is pending; else ERROR.window_refused
+  and nothing is accessed. A read
   puts the word into MW_RDATA within 8 core cycles of the write response.
 
 Requests that meet
@@ -532,9 +546,11 @@ Requests that meet
      - Refused (map_loaded is clear).
    * - A broadcast due while a search runs
      - The broadcast waits for the search's end.
-   * - ARM and a frame while a search, pending list or refine uses the
-       silhouette
+   * - ARM and a frame while a search, pending list, refine or BIST uses
+       the silhouette
      - The frame is dropped and counted; ARM stays set.
+   * - BIST in the cycle in which a frame or a broadcast starts
+     - The BIST is refused; the frame or broadcast goes on.
    * - POWER.on = 0 during a search, broadcast or BIST
      - Waits for its end.
    * - BIST with a power request pending, or any engine busy
@@ -566,8 +582,11 @@ Resets
        stops the partition clock, asserts the partition reset, drops
        srch_pwr_req and waits for power-good to fall. The pixel FIFO is
        emptied on both sides and a frame in progress is aborted. The
-       AXI4-Lite side accepts nothing during the reset and ends an access it
-       holds with SLVERR. Beats on the through bus are lost. The template
+       AXI4-Lite side sees rst_n through a two-flop synchronizer on
+       axil_aclk, so its outputs change only at rising edges of axil_aclk.
+       From the third rising edge after rst_n falls its ready outputs are
+       low, and every access that it holds or takes before then is answered
+       SLVERR. Beats on the through bus are lost. The template
        store's read channel must be reset with rst_n, since outstanding
        read data cannot be told from new data.
    * - ``axil_rst_n``

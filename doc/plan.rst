@@ -246,7 +246,7 @@ Clocks
 Clock      Source                                             Period
 =========  =================================================  ======
 core_clk   port ``clk``                                       8 ns
-axil_clk   gate on core_clk, every other edge (divide by 2)   16 ns
+axil_clk   gate passes every other clk pulse, 4 ns high       16 ns
 axil_aclk  axil_clk forwarded on the port ``axil_aclk``       16 ns
 pix_clk    port ``pix_clk``, asynchronous                     40 ns
 =========  =================================================  ======
@@ -351,9 +351,10 @@ sequencer reports ON only after it, so a search cannot start on banks that
 hold no map. Going on to ON without a valid map is safe because SEARCH still
 needs ``map_loaded``, which only a later broadcast sets.
 
-The flop that drives ``srch_pwr_req`` is on axil_clk and is reset by the core
-reset only. In test_mode the output is forced high. Neither scan shift nor
-``axil_rst_n`` can then cut VDD_SRCH.
+The flop that drives ``srch_pwr_req`` is on axil_clk and is cleared by the
+core reset only, at the axil_clk edge after that reset has passed the AXI4-Lite
+side's synchronizer. In test_mode the output is forced high. Neither scan
+shift nor ``axil_rst_n`` can then cut VDD_SRCH.
 
 
 Modes
@@ -425,7 +426,8 @@ Resets
 ------
 
 There are three reset pins, one per clock source. Each is asserted
-asynchronously and released through a ``monal_reset_sync`` on its own clock.
+asynchronously and released through a ``monal_reset_sync`` on its own clock,
+except that the AXI4-Lite side takes ``rst_n`` through a ``monal_sync``.
 In test_mode the synchronizers pass the pin straight through. What each reset
 alone does at the ports, and its minimum length, is given in "Monal-PE
 interface", section Resets. Here we give the internal effect and the reason
@@ -451,10 +453,17 @@ store's read channel is reset with ``rst_n``.
 
 The axil divider is reset only while ``rst_n`` and ``axil_rst_n`` are both
 asserted, so axil_clk and ``axil_aclk`` keep running through either reset
-alone. During a core reset the AXI4-Lite side sees the core reset through its
-own synchronizer, accepts no new address, and answers an access that it
-already holds with SLVERR. The through bus loses the beats it holds, and each
-engine, flag and record list is cleared.
+alone. The AXI4-Lite side sees the core reset through a two-flop
+``monal_sync`` on axil_clk, which takes the assertion at an edge too, so the
+handshake and the east outputs change only at axil_clk edges. Its ready
+outputs fall at the second edge after ``rst_n`` falls, and an access held or
+taken by then is answered SLVERR. Each answer is given two edges after the
+strobe's end has taken the core's data, and is SLVERR if the synchronizer
+shows the reset by then. The core's read data register has no reset and is
+loaded one core cycle before it is taken, so a reset that spoils those data
+began at least 8 ns before the synchronizer's first flop samples, and the
+answer is SLVERR. The through bus loses the beats it holds, and each engine,
+flag and record list is cleared.
 
 ``axil_rst_n`` clears only the AXI4-Lite handshake and holding registers. Two
 axil_clk edges release its synchronizer. A strobe already passed to the core

@@ -28,6 +28,7 @@ module img_frame (
   output logic [7:0]  bin_col,
   output logic [1:0]  bin_phase,
 
+  output logic        accept,
   output logic        frame_clear,
   output logic        frame_start,
   output logic        frame_end,
@@ -46,7 +47,6 @@ module img_frame (
   logic [7:0]  col;
   logic [8:0]  row;
   logic        abort;
-  logic        accept;
   logic        drop;
   logic        forward;
   logic        last_word;

@@ -33,6 +33,8 @@ module monal_image (
   // status
   output logic        armed,
   output logic        capture_busy,
+  output logic        frame_accept,
+  output logic        broadcast_start,
   output logic        sil_valid,
   output logic        chamfer_busy,
   output logic        map_valid,
@@ -124,7 +126,6 @@ module monal_image (
   logic        chamfer_odd_req;
   logic        chamfer_odd_we;
   logic [8:0]  chamfer_odd_addr;
-  logic        broadcast_start;
   logic        broadcast_done;
   logic        broadcast_even_req;
   logic        broadcast_odd_req;
@@ -201,6 +202,7 @@ module monal_image (
     .bin_data       (bin_data),
     .bin_col        (bin_col),
     .bin_phase      (bin_phase),
+    .accept         (frame_accept),
     .frame_clear    (frame_clear),
     .frame_start    (frame_start),
     .frame_end      (frame_end),

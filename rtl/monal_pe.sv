@@ -90,6 +90,8 @@ module monal_pe
   logic                              cmd_load_done;
   logic                              armed;
   logic                              capture_busy;
+  logic                              frame_accept;
+  logic                              broadcast_start;
   logic                              sil_valid;
   logic                              chamfer_busy;
   logic                              map_valid;
@@ -129,11 +131,11 @@ module monal_pe
   logic                              evt_power_off;
 
   // search, sorter and read manager
-  logic [31:2]                       template_base_reg;
+  logic [31:4]                       template_base_reg;
   logic [15:0]                       template_count_reg;
   logic [7:0]                        window_x_reg;
   logic [7:0]                        window_y_reg;
-  logic [31:2]                       sil_base_reg;
+  logic [31:4]                       sil_base_reg;
   logic                              search_start;
   logic                              search_busy;
   logic                              list_pending;
@@ -141,7 +143,7 @@ module monal_pe
   logic [31:0]                       search_cycles;
   logic                              evt_search_done;
   logic                              evt_mem_error;
-  logic [31:2]                       template_base;
+  logic [31:4]                       template_base;
   logic [15:0]                       template_count;
   logic                              fetch_enable;
   logic                              fetch_idle;
@@ -154,13 +156,13 @@ module monal_pe
   logic [CANDIDATES-1:0][3:0]        list_tx;
   logic [CANDIDATES-1:0][1:0]        list_ty;
   logic [3:0]                        list_count;
-  logic [31:2]                       list_sil_base;
+  logic [31:4]                       list_sil_base;
 
   // refine
   logic                              refine_busy;
   logic                              evt_refine_done;
   logic                              fetch_start;
-  logic [31:2]                       fetch_base;
+  logic [31:4]                       fetch_base;
   logic                              beat_valid;
   logic [31:0]                       beat_data;
   logic                              refine_cand_req;
@@ -298,11 +300,13 @@ module monal_pe
     .rst_out_n (axil_side_rst_n)
   );
 
-  monal_reset_sync u_core_rst_axil (
-    .clk       (axil_clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_active)
+  // The AXI4-Lite side sees the core reset, its assertion too, only at its
+  // own clock edges, so its handshake never changes between them.
+  monal_sync u_core_sync_axil (
+    .clk      (axil_clk),
+    .rst_n    (divider_rst_n),
+    .data_in  (rst_n),
+    .data_out (core_active)
   );
 
   monal_sync #(.RESET_VALUE(1'b1)) u_power_good_sync (
@@ -316,6 +320,7 @@ module monal_pe
   top_axil u_axil (
     .axil_clk      (axil_clk),
     .rst_n         (axil_side_rst_n),
+    .clock_rst_n   (divider_rst_n),
     .core_active   (core_active),
     .test_mode     (test_mode),
     .awvalid       (axil_awvalid),
@@ -363,6 +368,8 @@ module monal_pe
     .read_data          (core_rdata),
     .armed              (armed),
     .capture_busy       (capture_busy),
+    .frame_accept       (frame_accept),
+    .broadcast_start    (broadcast_start),
     .sil_valid          (sil_valid),
     .chamfer_busy       (chamfer_busy),
     .map_valid          (map_valid),
@@ -467,7 +474,8 @@ module monal_pe
   assign clamp_pass = (seq_clamp_pass & srch_pwr_good) | test_mode;
 
   // image pipeline
-  assign sil_in_use = search_busy | list_pending | refine_busy;
+  // A BIST overwrites the image memories, so it holds them from its start.
+  assign sil_in_use = search_busy | list_pending | refine_busy | bist_start | bist_busy;
 
   monal_image u_image (
     .clk                  (clk),
@@ -492,6 +500,8 @@ module monal_pe
     .bist_clear_flags     (bist_start),
     .armed                (armed),
     .capture_busy         (capture_busy),
+    .frame_accept         (frame_accept),
+    .broadcast_start      (broadcast_start),
     .sil_valid            (sil_valid),
     .chamfer_busy         (chamfer_busy),
     .map_valid            (map_valid),

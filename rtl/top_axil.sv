@@ -1,11 +1,14 @@
 // AXI4-Lite subordinate on the divided clock.
 // Addresses and data are held here and handed to the core registers one
-// access at a time as a strobe that lasts one divided cycle, and the answer
-// is taken at the next divided edge. While either side is in reset nothing
-// is accepted, and an access held across a core reset is answered SLVERR.
+// access at a time as a strobe that lasts one divided cycle. The answer is
+// taken at the next divided edge and given two edges later, once the core
+// reset's synchronizer has shown whether a reset reached the access. While
+// either side is in reset nothing is accepted, and an access that a core
+// reset reaches is answered SLVERR.
 module top_axil (
   input  logic        axil_clk,
   input  logic        rst_n,
+  input  logic        clock_rst_n,
   input  logic        core_active,
   input  logic        test_mode,
 
@@ -57,6 +60,11 @@ module top_axil (
   logic        read_pending;
   logic        choose_write;
   logic        choose_read;
+  logic        answer_wait;
+  logic        answer_last;
+  logic        answer_write;
+  logic        answer_spoiled;
+  logic        answer_bad;
   logic        power_flop;
 
   // Ready waits for the synchronized reset as well, because the flops below
@@ -65,8 +73,8 @@ module top_axil (
   assign wready = !w_held && core_active && rst_n;
   assign arready = !ar_held && core_active && rst_n;
 
-  assign write_pending = aw_held && w_held && !bvalid && !strobe;
-  assign read_pending = ar_held && !rvalid && !strobe;
+  assign write_pending = aw_held && w_held && !bvalid && !strobe && !answer_wait;
+  assign read_pending = ar_held && !rvalid && !strobe && !answer_wait;
   assign choose_write = write_pending && (!read_pending || !last_write);
   assign choose_read = read_pending && !choose_write;
 
@@ -105,18 +113,22 @@ module top_axil (
         read_spoiled <= 1'b1;
 
       if (strobe) begin
-        if (strobe_write) begin
+        if (!strobe_write)
+          rdata <= core_rdata;
+      end else if (answer_wait) begin
+        if (answer_last && answer_write) begin
           aw_held <= 1'b0;
           w_held <= 1'b0;
           write_spoiled <= 1'b0;
           bvalid <= 1'b1;
-          bresp <= OKAY;
-        end else begin
+          bresp <= answer_bad ? SLVERR : OKAY;
+        end else if (answer_last) begin
           ar_held <= 1'b0;
           read_spoiled <= 1'b0;
           rvalid <= 1'b1;
-          rresp <= OKAY;
-          rdata <= core_rdata;
+          rresp <= answer_bad ? SLVERR : OKAY;
+          if (answer_bad)
+            rdata <= '0;
         end
       end else if (choose_write) begin
         last_write <= 1'b1;
@@ -140,14 +152,39 @@ module top_axil (
     end
   end
 
-  // The core samples the strobe on its own clock, so an AXI4-Lite reset
-  // clears it only at a divided edge. A core reset clears it at once, since
-  // the registers behind it are then in reset too.
-  always_ff @(posedge axil_clk or negedge core_active) begin
-    if (!core_active) begin
+  // A core reset reaches this side through a two-flop synchronizer, so the
+  // data taken at the strobe's end are used only if core_active is still
+  // high two edges later. By then it shows any reset that began before the
+  // data were taken.
+  assign answer_bad = answer_spoiled || !core_active;
+
+  always_ff @(posedge axil_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_wait <= 1'b0;
+      answer_last <= 1'b0;
+      answer_write <= 1'b0;
+      answer_spoiled <= 1'b0;
+    end else if (strobe) begin
+      answer_wait <= 1'b1;
+      answer_last <= 1'b0;
+      answer_write <= strobe_write;
+      answer_spoiled <= !core_active;
+    end else if (answer_wait) begin
+      answer_last <= 1'b1;
+      answer_spoiled <= answer_bad;
+      if (answer_last)
+        answer_wait <= 1'b0;
+    end
+  end
+
+  // The core samples the strobe on its own clock, so it is cleared only at a
+  // divided edge. The asynchronous clear acts only while both resets are
+  // asserted, when this clock is stopped.
+  always_ff @(posedge axil_clk or negedge clock_rst_n) begin
+    if (!clock_rst_n) begin
       strobe <= 1'b0;
       strobe_write <= 1'b0;
-    end else if (!rst_n || strobe) begin
+    end else if (!rst_n || !core_active || strobe) begin
       strobe <= 1'b0;
     end else if (choose_write && !write_spoiled && write_full) begin
       strobe <= 1'b1;
@@ -172,8 +209,11 @@ module top_axil (
 
   // East outputs leave from flops on the divided clock. The power request
   // follows the core reset only, so an AXI4-Lite reset alone keeps it.
-  always_ff @(posedge axil_clk or negedge core_active) begin
-    if (!core_active) begin
+  always_ff @(posedge axil_clk or negedge clock_rst_n) begin
+    if (!clock_rst_n) begin
+      irq <= 1'b0;
+      power_flop <= 1'b0;
+    end else if (!core_active) begin
       irq <= 1'b0;
       power_flop <= 1'b0;
     end else begin

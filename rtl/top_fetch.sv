@@ -12,13 +12,13 @@ module top_fetch
   // search
   input  logic                             search_start,
   input  logic                             search_enable,
-  input  logic [31:2]                      template_base,
+  input  logic [31:4]                      template_base,
   input  logic [13:0]                      rounds,
   output logic                             search_idle,
 
   // refine
   input  logic                             refine_start,
-  input  logic [31:2]                      refine_base,
+  input  logic [31:4]                      refine_base,
   output logic                             refine_beat_valid,
   output logic [31:0]                      refine_beat_data,
 
@@ -56,8 +56,9 @@ module top_fetch
   logic                             turn_eligible;
   logic                             issue_refine;
   logic                             issue_search;
-  logic [29:0]                      issue_base;
-  logic [22:0]                      issue_offset;
+  logic [27:0]                      issue_base;
+  logic [20:0]                      issue_offset;
+  logic [31:4]                      burst_address;
 
   // destination queue
   logic [QUEUE_DEPTH-1:0][2:0]      queue;
@@ -79,9 +80,12 @@ module top_fetch
   assign issue_refine = slot_free && refine_active;
   assign issue_search = slot_free && !refine_active && turn_eligible && !search_start;
 
-  // template t = 4k + p at word 128 t, burst b at word 4 b within it
+  // template t = 4k + p at burst 32 t, burst b within it, in 16-byte units
   assign issue_base = refine_active ? refine_base : template_base;
-  assign issue_offset = refine_active ? {14'd0, refine_burst, 2'd0} : {round[turn], turn, burst[turn], 2'd0};
+  assign issue_offset = refine_active ? {14'd0, refine_burst} : {round[turn], turn, burst[turn]};
+
+  // bursts start on 16-byte boundaries, so none crosses a 4 KB one
+  assign mem_araddr = {burst_address, 4'd0};
 
   assign head = queue[queue_read];
   assign beat_done = r_valid && r_last;
@@ -128,7 +132,7 @@ module top_fetch
 
   always_ff @(posedge clk) begin
     if (issue_refine || issue_search)
-      mem_araddr <= {issue_base + 30'(issue_offset), 2'b00};
+      burst_address <= issue_base + 28'(issue_offset);
   end
 
   // per-partition progress

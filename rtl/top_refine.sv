@@ -20,12 +20,12 @@ module top_refine
   input  logic [3:0]                        list_count,
   input  logic [7:0]                        list_wx,
   input  logic [7:0]                        list_wy,
-  input  logic [31:2]                       list_sil_base,
+  input  logic [31:4]                       list_sil_base,
   input  logic [7:0]                        list_number,
 
   // silhouette fetch
   output logic                              fetch_start,
-  output logic [31:2]                       fetch_base,
+  output logic [31:4]                       fetch_base,
   input  logic                              beat_valid,
   input  logic [31:0]                       beat_data,
 
@@ -81,7 +81,7 @@ module top_refine
   logic [3:0]                       work_count;
   logic [7:0]                       work_wx;
   logic [7:0]                       work_wy;
-  logic [31:2]                      work_sil_base;
+  logic [31:4]                      work_sil_base;
   logic [7:0]                       work_number;
 
   // record in work
@@ -152,7 +152,9 @@ module top_refine
     return {1'b0, quads[0]} + {1'b0, quads[1]};
   endfunction
 
-  assign busy = (state != IDLE);
+  // The cycle of the list copy counts as busy, so the records stay in use
+  // from the search's end to the end of their refine.
+  assign busy = (state != IDLE) || list_load;
 
   // template row for observed row Y = issue[7:1] is Y - (wy + ty + ey)
   assign cand_row = {3'd0, issue[7:1]} - row_offset;
@@ -251,7 +253,7 @@ module top_refine
       work_sil_base <= list_sil_base;
       work_number <= list_number;
     end
-    fetch_base <= work_sil_base + {5'd0, work_template[record], 9'd0};
+    fetch_base <= work_sil_base + {5'd0, work_template[record], 7'd0};
     shift <= {1'b0, work_wx} + {5'd0, work_tx[record]} + 9'd1;
     row_offset <= {2'd0, work_wy} + {8'd0, work_ty[record]} + {8'd0, pass} - 10'd1;
   end

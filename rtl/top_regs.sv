@@ -20,10 +20,12 @@ module top_regs
   // image pipeline
   input  logic                               armed,
   input  logic                               capture_busy,
+  input  logic                               frame_accept,
   input  logic                               sil_valid,
   input  logic                               chamfer_busy,
   input  logic                               map_valid,
   input  logic                               broadcast_busy,
+  input  logic                               broadcast_start,
   input  logic                               map_loaded,
   input  logic                               evt_map_ready,
   input  logic                               evt_fifo_overflow,
@@ -60,11 +62,11 @@ module top_regs
   input  logic                               evt_search_done,
   input  logic                               evt_refine_done,
   input  logic                               evt_mem_error,
-  output logic [31:2]                        template_base,
+  output logic [31:4]                        template_base,
   output logic [15:0]                        template_count,
   output logic [7:0]                         window_x,
   output logic [7:0]                         window_y,
-  output logic [31:2]                        sil_base,
+  output logic [31:4]                        sil_base,
   output logic                               search_start,
 
   // results
@@ -188,17 +190,21 @@ module top_regs
   assign disarm_bit = command_write && wdata[4];
 
   // LOAD_DONE comes before SEARCH and BIST in one write, and a load that
-  // starts clears map_valid and starts the chamfer, so it refuses both.
-  assign sil_in_use = search_busy || list_pending || refine_busy;
+  // starts clears map_valid and starts the chamfer, so it refuses both. A
+  // BIST overwrites the image memories, so it holds the silhouette from its
+  // acceptance on.
+  assign sil_in_use = search_busy || list_pending || refine_busy || bist_start || bist_busy;
   assign load_starts = load_bit && !sil_in_use && !capture_busy && !chamfer_busy;
 
-  assign engines_idle = !capture_busy && !chamfer_busy && !broadcast_busy && !search_busy && !refine_busy && !bist_busy;
+  assign engines_idle = !capture_busy && !chamfer_busy && !broadcast_busy && !search_busy && !list_pending && !refine_busy && !bist_busy;
 
   assign search_ready = partitions_on && map_valid && map_loaded && !search_busy && !bist_busy && !list_pending && !load_starts;
   assign count_valid = (template_count != 16'd0) && (template_count[1:0] == 2'd0);
   assign search_accept = search_bit && search_ready && count_valid;
 
-  assign bist_ready = engines_idle && !window_busy && !power_pending && !load_starts && !search_accept;
+  // a frame or a broadcast that starts in the cycle of the command keeps the
+  // memories
+  assign bist_ready = engines_idle && !frame_accept && !broadcast_start && !window_busy && !power_pending && !load_starts && !search_accept;
   assign bist_accept = bist_bit && bist_ready;
 
   assign window_request = write_act && (addr == ADDR_MW_CMD) && (wdata[0] || wdata[1]);
@@ -279,13 +285,13 @@ module top_regs
           crop_x <= wdata[5:0];
           track <= wdata[8];
         end
-        ADDR_TEMPLATE_BASE: template_base <= wdata[31:2];
+        ADDR_TEMPLATE_BASE: template_base <= wdata[31:4];
         ADDR_TEMPLATE_COUNT: template_count <= wdata[15:0];
         ADDR_WINDOW: begin
           window_x <= wdata[7:0];
           window_y <= wdata[15:8];
         end
-        ADDR_SIL_BASE: sil_base <= wdata[31:2];
+        ADDR_SIL_BASE: sil_base <= wdata[31:4];
         ADDR_MW_SELECT: window_select <= wdata[2:0];
         ADDR_MW_ADDR: window_addr <= wdata[8:0];
         ADDR_MW_WDATA_LO: mw_wdata_lo <= wdata;
@@ -316,9 +322,18 @@ module top_regs
   assign result_area = (addr[11:6] == 6'd2) && (addr[1:0] == 2'd0);
   assign result_index = addr[5:3];
   assign result_valid_bit = results_valid && ({1'b0, result_index} < result_count);
-  assign result_a = {result_valid_bit, 3'd0, result_score[result_index], result_template[result_index]};
-  assign result_b = {4'd0, result_ey[result_index], result_ex[result_index], 1'b0,
-                     result_mismatch[result_index], 2'd0, result_ty[result_index], result_tx[result_index]};
+
+  // The sorter's entries past the record count hold no reset value, so
+  // those results read 0.
+  always_comb begin
+    result_a = '0;
+    result_b = '0;
+    if (result_valid_bit) begin
+      result_a = {1'b1, 3'd0, result_score[result_index], result_template[result_index]};
+      result_b = {4'd0, result_ey[result_index], result_ex[result_index], 1'b0,
+                  result_mismatch[result_index], 2'd0, result_ty[result_index], result_tx[result_index]};
+    end
+  end
 
   always_comb begin
     read_value = '0;
@@ -336,10 +351,10 @@ module top_regs
         ADDR_CROP: read_value = {23'd0, track, 2'd0, crop_x};
         ADDR_CENTROID: read_value = {centroid_valid, 9'd0, crop_x_held, centroid_y, centroid_x};
         ADDR_FRAMES: read_value = {frames_aborted, frames_dropped};
-        ADDR_TEMPLATE_BASE: read_value = {template_base, 2'd0};
+        ADDR_TEMPLATE_BASE: read_value = {template_base, 4'd0};
         ADDR_TEMPLATE_COUNT: read_value = {16'd0, template_count};
         ADDR_WINDOW: read_value = {16'd0, window_y, window_x};
-        ADDR_SIL_BASE: read_value = {sil_base, 2'd0};
+        ADDR_SIL_BASE: read_value = {sil_base, 4'd0};
         ADDR_SEARCH_CYCLES: read_value = search_cycles;
         ADDR_SEARCH_NUMBER: read_value = {24'd0, search_number};
         ADDR_MW_SELECT: read_value = {29'd0, window_select};
@@ -357,10 +372,10 @@ module top_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      read_data <= '0;
-    else if (read_act)
+  // No reset here: the AXI4-Lite side takes these flops on its own clock,
+  // and a core reset must not change them between two core edges.
+  always_ff @(posedge clk) begin
+    if (read_act)
       read_data <= read_value;
   end
 

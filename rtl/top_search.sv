@@ -12,14 +12,14 @@ module top_search
 
   input  logic                              start,
   input  logic                              abort,
-  input  logic [31:2]                       template_base_reg,
+  input  logic [31:4]                       template_base_reg,
   input  logic [15:0]                       template_count_reg,
   input  logic [7:0]                        window_x_reg,
   input  logic [7:0]                        window_y_reg,
-  input  logic [31:2]                       sil_base_reg,
+  input  logic [31:4]                       sil_base_reg,
 
   // read manager
-  output logic [31:2]                       template_base,
+  output logic [31:4]                       template_base,
   output logic [15:0]                       template_count,
   output logic                              fetch_enable,
   input  logic                              fetch_idle,
@@ -48,7 +48,7 @@ module top_search
   output logic [CANDIDATES-1:0][3:0]        list_tx,
   output logic [CANDIDATES-1:0][1:0]        list_ty,
   output logic [3:0]                        list_count,
-  output logic [31:2]                       list_sil_base
+  output logic [31:4]                       list_sil_base
 );
 
   logic                                running;

@@ -54,6 +54,11 @@ what = "constant_output"
 names = ["mem_arlen*", "mem_arsize*", "mem_arburst*"]
 reason = "every read is an INCR burst of 4 beats of 4 bytes, so these fields are constant by the interface (ports, memory port)"
 
+[[allow]]
+what = "constant_output"
+names = ["mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]"]
+reason = "TEMPLATE_BASE and SIL_BASE hold bits 31:4, so every burst starts on a 16-byte boundary and never crosses a 4 KB one (interface, registers)"
+
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
@@ -69,8 +74,14 @@ reason = "FIFO words, read only at addresses that the synchronized write pointer
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_rst.stage1", "u_core_rst.stage2", "u_core_rst_axil.stage1", "u_core_rst_axil.stage2", "u_divider_rst.stage1", "u_divider_rst.stage2"]
+to = ["u_core_rst.stage1", "u_core_rst.stage2", "u_divider_rst.stage1", "u_divider_rst.stage2"]
 reason = "core reset pin: asserted asynchronously, released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_sync_axil.stage1"]
+reason = "the AXI4-Lite side sees the core reset, its assertion too, through two flops on its own clock, so its handshake changes only at that clock's edges"
 
 [[crossing]]
 scheme = "reset"
