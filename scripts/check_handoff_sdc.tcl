@@ -72,6 +72,30 @@ puts "$level $mode: $::env(SDC), clocks [join $clocks {, }], $inputs input ports
 foreach line [lrange [regexp -all -inline -line {^.*\S.*$} $unconstrained] 0 9] {
   puts "  check_setup: $line"
 }
+# The AXI4-Lite gate passes whole pulses of clk, so each high phase of the
+# divided clock and of its forwarded copy is one high phase of clk.
+if {$level eq "monal_pe"} {
+  set source [get_clocks -quiet core_clk]
+  foreach name {axil_clk axil_aclk} {
+    set gated [get_clocks -quiet $name]
+    if {![llength $source] || ![llength $gated]} {
+      fail "core_clk or $name is not defined"
+      continue
+    }
+    # edge times in seconds
+    set source_edges [$source waveform]
+    set gated_edges [$gated waveform]
+    set source_high [expr {([lindex $source_edges 1] - [lindex $source_edges 0]) * 1e9}]
+    set gated_high [expr {([lindex $gated_edges 1] - [lindex $gated_edges 0]) * 1e9}]
+    puts [format "%s: rises at %.3f ns, high for %.3f ns of %.3f ns" $name \
+      [expr {[lindex $gated_edges 0] * 1e9}] $gated_high [get_property $gated period]]
+    if {abs($gated_high - $source_high) > 0.001} {
+      fail [format "%s is high for %.3f ns, but the gate passes one high phase of clk (%.3f ns)" \
+        $name $gated_high $source_high]
+    }
+  }
+}
+
 if {[llength $failures]} {
   exit 1
 }
