@@ -240,13 +240,23 @@ module top_refine
     end
   end
 
-  // list copy, fetch address and per-record offsets
+  // The sorter's entries past the record count have no reset value, so the
+  // copy takes 0 for them, and their results read 0.
   always_ff @(posedge clk) begin
     if (state == IDLE && list_load) begin
-      work_template <= list_template;
-      work_score <= list_score;
-      work_tx <= list_tx;
-      work_ty <= list_ty;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (i < int'(list_count)) begin
+          work_template[i] <= list_template[i];
+          work_score[i] <= list_score[i];
+          work_tx[i] <= list_tx[i];
+          work_ty[i] <= list_ty[i];
+        end else begin
+          work_template[i] <= '0;
+          work_score[i] <= '0;
+          work_tx[i] <= '0;
+          work_ty[i] <= '0;
+        end
+      end
       work_count <= list_count;
       work_wx <= list_wx;
       work_wy <= list_wy;
@@ -365,6 +375,12 @@ module top_refine
       record_best <= total[evaluate_step];
       record_ex <= evaluate_step;
       record_ey <= pass;
+    end
+
+    if (state == IDLE && list_load) begin
+      work_mismatch <= '0;
+      work_ex <= '0;
+      work_ey <= '0;
     end
 
     if (state == RECORD_END) begin

@@ -322,18 +322,9 @@ module top_regs
   assign result_area = (addr[11:6] == 6'd2) && (addr[1:0] == 2'd0);
   assign result_index = addr[5:3];
   assign result_valid_bit = results_valid && ({1'b0, result_index} < result_count);
-
-  // The sorter's entries past the record count hold no reset value, so
-  // those results read 0.
-  always_comb begin
-    result_a = '0;
-    result_b = '0;
-    if (result_valid_bit) begin
-      result_a = {1'b1, 3'd0, result_score[result_index], result_template[result_index]};
-      result_b = {4'd0, result_ey[result_index], result_ex[result_index], 1'b0,
-                  result_mismatch[result_index], 2'd0, result_ty[result_index], result_tx[result_index]};
-    end
-  end
+  assign result_a = {result_valid_bit, 3'd0, result_score[result_index], result_template[result_index]};
+  assign result_b = {4'd0, result_ey[result_index], result_ex[result_index], 1'b0,
+                     result_mismatch[result_index], 2'd0, result_ty[result_index], result_tx[result_index]};
 
   always_comb begin
     read_value = '0;
