@@ -19,7 +19,8 @@ module monal_pe_xcheck_tb;
     forever #20.0 pix_clk = ~pix_clk;
   end
 
-  // Every input starts unknown. Payloads stay unknown whenever their valid is low.
+  // Every input starts unknown. Payloads stay unknown whenever their valid
+  // is low, except the template store's read data.
   logic         rst_n = 'x;
   logic         axil_rst_n = 'x;
   logic         pix_rst_n = 'x;
@@ -152,8 +153,9 @@ module monal_pe_xcheck_tb;
   );
 
   // Template store: every burst is answered with four beats, two cycles
-  // apart, with words that follow from their address. Read data stays
-  // unknown between beats.
+  // apart, with words that follow from their address. Read data is 0
+  // between beats, as the chip's port gives defined levels there and the
+  // design takes mem_rdata at every cycle.
   bit store_on = 0;
   int store_bursts [$];
   int store_beat = 0;
@@ -182,7 +184,7 @@ module monal_pe_xcheck_tb;
         mem_rlast <= #SKEW store_beat == 3;
       end else if (mem_rvalid !== 1'b1 || mem_rready === 1'b1) begin
         mem_rvalid <= #SKEW 1'b0;
-        mem_rdata <= #SKEW 'x;
+        mem_rdata <= #SKEW '0;
         mem_rlast <= #SKEW 1'b0;
       end
     end else if (store_on) begin
@@ -292,14 +294,59 @@ module monal_pe_xcheck_tb;
     fail($sformatf("%s: IRQ_STATUS bits 0x%02h not set", what, bits));
   endtask
 
-  // A search of four templates and its refine, on the map of the u_sil
-  // that a BIST left. RESULT_4 to RESULT_7 lie past the record count, and
-  // every bit of them must be known.
+  // Small square target, rows and columns 60 to 67
+  function automatic bit [63:0] target_word(int address);
+    bit [127:0] row = '0;
+    if (address / 2 >= 60 && address / 2 < 68)
+      row[67:60] = '1;
+    return address % 2 == 0 ? row[63:0] : row[127:64];
+  endfunction
+
+  // Every word of u_sil is written, so that the silhouette and its map are
+  // known. The data registers are written only where the word changes.
+  task automatic load_target(string what);
+    bit [63:0] word;
+    bit [63:0] written = '0;
+    reg_write(12'h050, 1);
+    reg_write(12'h058, 0);
+    reg_write(12'h05C, 0);
+    for (int address = 0; address < 256; address++) begin
+      word = target_word(address);
+      if (word[31:0] != written[31:0])
+        reg_write(12'h058, word[31:0]);
+      if (word[63:32] != written[63:32])
+        reg_write(12'h05C, word[63:32]);
+      written = word;
+      reg_write(12'h054, address);
+      reg_write(12'h060, 1);
+    end
+
+    // The chamfer's first row takes the odd map half's output without a
+    // read, and the kit's memory model gives unknown data until its first
+    // read, so each map half is written and read once.
+    for (int memory = 2; memory < 4; memory++) begin
+      reg_write(12'h050, memory);
+      reg_write(12'h058, 0);
+      reg_write(12'h05C, 0);
+      reg_write(12'h054, 0);
+      reg_write(12'h060, 1);
+      reg_write(12'h060, 2);
+      repeat (8)
+        @(posedge clk);
+      expect_reg(12'h064, 32'hFFFF_FFFF, 0, {what, ", map word read"});
+      expect_reg(12'h068, 32'hFFFF_FFFF, 0, {what, ", map word read"});
+    end
+    expect_reg(12'h00C, 32'h0000_0044, 0, {what, ", window access"});
+    reg_write(12'h004, 32'h08);
+    expect_reg(12'h00C, 32'h0000_0044, 0, {what, ", LOAD_DONE"});
+  endtask
+
+  // A search of four templates and its refine, on the map of a target
+  // loaded through the memory window. RESULT_4 to RESULT_7 lie past the
+  // record count, so every bit of them must be known and read 0.
   task automatic short_refine(string what);
     bit [31:0] data;
-    reg_write(12'h004, 32'h04);
-    wait_status(32'h0000_1000, 20000, {what, ", BIST"});
-    reg_write(12'h004, 32'h08);
+    load_target(what);
     wait_status(32'h0000_0050, 200000, {what, ", map"});
     reg_write(12'h030, 32'h0000_4000);
     reg_write(12'h034, 4);
@@ -313,6 +360,8 @@ module monal_pe_xcheck_tb;
         reg_access(0, 12'h080 + 8 * i + 4 * half, 0, data);
         if ($isunknown(read_word))
           fail($sformatf("%s: RESULT_%0d_%s reads %h", what, i, half == 0 ? "A" : "B", read_word));
+        else if (read_word != 0)
+          fail($sformatf("%s: RESULT_%0d_%s reads 0x%08h, expected 0", what, i, half == 0 ? "A" : "B", read_word));
       end
     reg_write(12'h010, 32'h7F);
   endtask
