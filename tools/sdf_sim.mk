@@ -26,6 +26,11 @@ SDF_SCAN_BENCH ?= $(ROOT)/tb/scan/scan_shift_tb.sv
 SDF_PERIOD_NS ?= 8.0
 SDF_PIX_NS ?= 40.0
 
+# With the layout's delays an east output changes after the rising edge of
+# axil_aclk that launched it; the port budget lets it come up to the
+# axil_aclk period (two core periods) less the 7.2 ns outside.
+SDF_EAST_WINDOW_NS := $(shell python3 -c 'print(round(2 * $(SDF_PERIOD_NS) - 7.2, 3))')
+
 # A run stops at this many timing violations.
 SDF_TCHK_LIMIT ?= 100000
 
@@ -169,7 +174,8 @@ sdf_bist_$(1): $(SDF_DIR)/sim/$(1).done
 	mkdir -p $(SDF_DIR)/bist_$(1)
 	cd $(ROOT) && status=0; $$(POPPY_SDF) -f tb/gate/kit_models.f --timescale 1ns/1ps \
 	  $(SDF_TOP_FINAL).v $(SDF_PARTITION_FINAL).v rtl/monal_pkg.sv $$(SDF_BENCH_FILES) --top monal_pe_tb \
-	  +test=bist +period_ns=$(SDF_PERIOD_NS) +pix_ns=$(SDF_PIX_NS) $$(call sdf_top_files,monal_pe_tb.dut,$(1)) \
+	  +test=bist +period_ns=$(SDF_PERIOD_NS) +pix_ns=$(SDF_PIX_NS) +east_window_ns=$(SDF_EAST_WINDOW_NS) \
+	  $$(call sdf_top_files,monal_pe_tb.dut,$(1)) \
 	  -sdf $(SDF_MTM_$(1)):monal_pe_tb.dut=$(SDF_DIR)/sim/inputs_$(1).sdf -tchk_report $(SDF_DIR)/bist_$(1)/tchk.rpt \
 	  > $(SDF_DIR)/bist_$(1)/sim.log 2>&1 || status=$$$$?; \
 	$$(call sdf_verdict,$(SDF_DIR)/bist_$(1),$$@,BENCH PASS,$(SDF_BIST_FILE_COUNT),$(SDF_PERIOD_NS),\
