@@ -48,6 +48,44 @@ scan_shift netlist_xcheck netlist_bist``)::
     XMON PASS: 3396 samples of 8624 always-on registers (1508 with a reset), no unknown register or output
     netlist_bist PASS
 
+On the layouts of release 1.3 (part_run25 and top_run31, run own_checks29,
+``make -k flat_timing supplies utilization scan_shift netlist_xcheck
+netlist_bist handoff sdf_sim compare_boundary`` and then ``make ir_sum``)::
+
+    func slow setup 0.090 tns 0.000 hold 0.355 hold_tns 0.000
+    func fast setup 2.218 tns 0.000 hold 0.105 hold_tns 0.000
+    srch_off slow setup 0.090 tns 0.000 hold 0.355 hold_tns 0.000
+    srch_off fast setup 2.218 tns 0.000 hold 0.105 hold_tns 0.000
+    shift slow setup 6.322 tns 0.000 hold 0.258 hold_tns 0.000
+    shift fast setup 7.213 tns 0.000 hold 0.105 hold_tns 0.000
+    largest view gain +0.002 ns: u_part0/bist_fail[3] hold in func at slow
+    BOUNDARY PASS: no pin reads more than 0.020 ns better through the view
+    SUPPLY CHECK PASS
+    UTILIZATION CHECK PASS search_partition
+    UTILIZATION CHECK PASS monal_pe
+    PASS scan shift: 4 chains, 1320 shifts
+    PASS scan shift: 24 chains, 1481 shifts
+    XCHECK PASS: 21872 through bus beats sent, 21867 delivered
+    XMON PASS: 67412 samples of 8612 always-on registers (1476 with a reset), no unknown register or output
+    netlist_bist PASS
+    HANDOFF PASS: 28 checks of /work/main/build/handoff
+    IR SUM PASS
+
+Utilization is 67.4% at the top and 54.9% in the partition. The four-state
+run now takes a four-record search and refine from reset through the memory
+window (runs/release_1_3.rst), which is why it sends more through bus beats.
+With the layout's delays, scan shift of both levels passes at both
+corners. The BIST runs at first failed on the bench's new east-output
+monitor, which wanted each change in the time step of its edge (``BENCH
+FAIL 368000: east outputs changed 1.2 ns after a rising edge of axil_aclk``
+at the slow corner). With the window of c9a5f2a (8.8 ns, the axil_aclk
+period less the 7.2 ns budget) both pass (sdf5)::
+
+    sdf_bist_slow PASS
+      258 timing violations, 258 of them before 8 ns, 0 later ones waived
+    sdf_bist_fast PASS
+      0 timing violations, 0 of them before 8 ns, 0 later ones waived
+
 Flat timing
 -----------
 
@@ -194,6 +232,14 @@ each beside sign-off left 2.3 GB), and were run again side by side at
 19:09 (``make -j 3 -k netlist_power_power_search_seed1 ...``), ending at
 19:39 with BENCH, POWERX (8 power cycles, 17 changes) and XMON (200,996
 samples) PASS from every seed.
+
+On the release 1.3 netlists (part_run25 and top_run31, run power7, ``make
+-j 4 -k netlist_power``, from 12:20 on 2026-12-25, beside the whole
+sign-offs and the own checks) the three power_search runs passed with
+BENCH, POWERX (8 power cycles, 17 changes) and XMON (211,228 samples) PASS
+in about 50 minutes each, and the three power runs with POWERX (4 power
+cycles, 10 changes) and XMON (335,661, 334,994 and 336,584 samples) PASS in
+about 2 hours each.
 
 The new check was seen to fail on the RTL with the search's abort turned
 off (``running && abort`` made false in a copy of ``top_search.sv``)::

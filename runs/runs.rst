@@ -7,7 +7,7 @@ and 50 ps uncertainty. "Flow" figures are the layout tool's own reports;
 "sign-off" figures come from the sign-off command with its own extraction.
 Overflow is the global router's, in tracks. Records: first_synthesis.rst,
 placement.rst, partition_route.rst, top_route.rst, top_eco.rst, bench.rst,
-signoff.rst.
+signoff.rst, release_1_3.rst.
 
 .. list-table::
    :header-rows: 1
@@ -588,3 +588,147 @@ signoff.rst.
      - n/a
      - n/a
      - EQUIVALENT at both levels on the same RTL; NOT-EQUIVALENT on a gated copy with one enable term dropped
+   * - part_run25 (the partition rebuilt from the committed files of release 1.3, runs/release_1_3.rst)
+     - search_partition
+     - GDS
+     - +1.218 (func slow, ECO check)
+     - 0
+     - +0.118 (fast, ECO check)
+     - 209 over derated capacity
+     - 0 (router)
+     - equal to part_run24 in every figure; the partition's RTL is unchanged
+   * - top_run30 (release 1.3 RTL of d6f09c9 and its constraints, on part_run25's views)
+     - monal_pe
+     - GDS
+     - +0.182 (func and srch_off slow, ECO check)
+     - 0
+     - +0.093 (fast, ECO check)
+     - 12,925 over derated capacity on 7,324 edges
+     - 0 (router)
+     - sign-off slack, electrical, clocks, crossings, constraints (top_check30): setup +0.207, hold +0.107; replaced by top_run31
+   * - top_func2, top_func3 (function checks on the RTL of d6f09c9 with the bench of 73c5939 and 77a93a0)
+     - monal_pe
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 pass in each
+   * - signoff_clean2 (make signoff from a clean checkout of 6bcf090, stopped at 12:08)
+     - both
+     - GDS
+     - +1.398 (partition)
+     - 0
+     - +0.146 (partition)
+     - n/a
+     - 0
+     - partition SIGNOFF PASS (record 17 of 17, 50.997 mW); the top's run passed every check it reached; netlist_xcheck FAIL (unknown data registers in the new short refine, runs/release_1_3.rst); stopped when the RESULT mend moved into the refine
+   * - top_run31 (release 1.3 RTL of 9fb86e4, on part_run25's views)
+     - monal_pe
+     - GDS
+     - +0.090 (func and srch_off slow, ECO check)
+     - 0
+     - +0.105 (fast, ECO check)
+     - 8,250 over derated capacity on 5,133 edges
+     - 0 (router)
+     - release 1.3 layout; sign-off slack, electrical, clocks (top_check31): setup +0.258, hold +0.110, clock skew 0.171 ns
+   * - top_func4 (function checks on the RTL of 9fb86e4)
+     - monal_pe
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 pass
+   * - ci4 (.ci/run from a clean clone of f39b4e5, 12:15 to 12:46, beside other runs)
+     - both
+     - GDS
+     - passed
+     - 0
+     - passed
+     - n/a
+     - 0
+     - exit 0 in 31 minutes
+   * - part_whole7 (whole sign-off with --record; layout part_run25)
+     - search_partition
+     - GDS
+     - +1.398
+     - 0
+     - +0.146
+     - n/a
+     - 0
+     - SIGNOFF PASS, 29 passed; 50.997 mW; release 1.3
+   * - top_whole9 (whole sign-off with --record; layout top_run31)
+     - monal_pe
+     - GDS
+     - +0.258
+     - 0
+     - +0.110
+     - n/a
+     - 0, main rules
+     - SIGNOFF PASS, 30 passed; 266.84 mW, clock skew 0.171 ns, mutants 26 of 30 and 17 of 20; release 1.3
+   * - own_checks29 (flat timing, boundary, supplies, utilization, scan shift, X after reset, BIST, hand-off, ir_sum; part_run25, top_run31)
+     - both
+     - GDS
+     - +0.090 (func and srch_off slow, flat)
+     - 0
+     - +0.105 (fast, flat)
+     - n/a
+     - n/a
+     - every check PASS (BOUNDARY +0.002 ns, HANDOFF 28, utilization 67.4% and 54.9%) but the BIST runs with the layout's delays, which failed on the bench's east-output monitor (see sdf5)
+   * - sdf5 (BIST with the layout's delays, with the monitor's window of c9a5f2a)
+     - both
+     - gate-level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sdf_bist_slow and sdf_bist_fast PASS, no violation after 8 ns, none waived
+   * - eqrel3 (equivalence of the partition's synthesized netlist with the RTL of v1.2)
+     - search_partition
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - EQUIVALENT
+   * - part_release4 (release sign-off; layout part_run25)
+     - search_partition
+     - GDS
+     - +1.398
+     - 0
+     - +0.146
+     - n/a
+     - 0
+     - SIGNOFF PASS, 30 passed, record 17 of 17; release 1.3
+   * - top_func5 (function checks at 984cfa4, the bench with the east-output window)
+     - monal_pe
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lock, design, bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 pass
+   * - top_release4 (release sign-off; layout top_run31)
+     - monal_pe
+     - GDS
+     - +0.258
+     - 0
+     - +0.110
+     - n/a
+     - 0, main rules
+     - SIGNOFF PASS, 31 passed, record 18 of 18; release 1.3
+   * - power7 (power-cycle runs of the release 1.3 netlists, seeds 1 to 3, side by side)
+     - both
+     - gate-level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power and power_search PASS from every seed

@@ -1,22 +1,22 @@
 name,figure,value
-monal_pe,bench_peak_end_ns,1.36014e+07
-monal_pe,bench_peak_start_ns,1.35726e+07
+monal_pe,bench_peak_end_ns,1.36557e+07
+monal_pe,bench_peak_start_ns,1.36271e+07
 monal_pe,bench_search_cycles,2103
-monal_pe,cell_area_um2,916713
+monal_pe,cell_area_um2,912311
 monal_pe,core_area_um2,7.25612e+06
 monal_pe,die_area_um2,7.71519e+06
-monal_pe,excepted_endpoints,948
+monal_pe,excepted_endpoints,928
 monal_pe,exceptions,14
-monal_pe,hold_slack_ns,0.111425
+monal_pe,hold_slack_ns,0.109717
 monal_pe,max_delays_ns,8
 monal_pe,period_ns,8
-monal_pe,power_mw,266.661
-monal_pe,setup_slack_ns,0.19926
-monal_pe,synth_cells,39635
-monal_pe,timed_endpoints,60084
-monal_pe,wire_length_um,3.96716e+06
-search_partition,bench_peak_end_ns,1.36014e+07
-search_partition,bench_peak_start_ns,1.35726e+07
+monal_pe,power_mw,266.836
+monal_pe,setup_slack_ns,0.258315
+monal_pe,synth_cells,39811
+monal_pe,timed_endpoints,59899
+monal_pe,wire_length_um,3.89645e+06
+search_partition,bench_peak_end_ns,1.36557e+07
+search_partition,bench_peak_start_ns,1.36271e+07
 search_partition,bench_search_cycles,2103
 search_partition,cell_area_um2,478347
 search_partition,core_area_um2,1.28716e+06
@@ -25,7 +25,7 @@ search_partition,excepted_endpoints,0
 search_partition,exceptions,4
 search_partition,hold_slack_ns,0.146168
 search_partition,period_ns,8
-search_partition,power_mw,50.9022
+search_partition,power_mw,50.9965
 search_partition,setup_slack_ns,1.39775
 search_partition,synth_cells,21862
 search_partition,timed_endpoints,18428

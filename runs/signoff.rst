@@ -487,3 +487,91 @@ about 25 minutes each and the power runs about 2 hours each, and the own
 checks ran after the last of them. The lowest available memory while it ran
 was 8.5 GB, with other work beside it (a one-minute log of the machine's
 free memory).
+
+
+Release 1.3 layouts
+-------------------
+
+The partition is unchanged and was rebuilt as part_run25, equal to
+part_run24. The top carries the six mends of release 1.3
+(runs/release_1_3.rst) and was laid out again as top_run31. Both were run
+whole on the working build, the partition first, each with
+``signoff run signoff/LEVEL.toml -j 8 --record --out
+build/signoff/LEVEL``, beside the gate-level power-cycle runs and the
+project's own checks. The partition (part_whole7, 31 minutes)::
+
+    PASS  slack        42 of 42 items passed, 125 s
+    PASS  drc          3 of 3 items passed, 1068 s
+    PASS  mutants      2 of 2 items passed, 1216 s
+    PASS  power        3 of 3 items passed, 1524 s
+    PASS  ir           2 of 2 items passed, 1595 s
+    figures: ... power_mw=50.997 period_ns=8 setup_slack_ns=1.3977 hold_slack_ns=0.14617 ...
+    SIGNOFF PASS search_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup, hold, area and drop equal part_whole5. The power of the peak window
+is 50.997 mW against 50.902, because the top's workload now places that
+window 26 us later (the AXI4-Lite answers take two axil_aclk cycles more).
+
+The top (top_whole9, 27 minutes)::
+
+    PASS  slack        69 of 69 items passed, 500 s
+    PASS  clocks       33 of 33 items passed, 797 s
+    PASS  power        4 of 4 items passed, 975 s
+    PASS  ir           3 of 3 items passed, 1193 s
+    PASS  drc          3 of 3 items passed, 1392 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1591 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: ... synth_cells=39811 die_area_um2=7.7152e+06 ... power_mw=266.84 period_ns=8 setup_slack_ns=0.25832 hold_slack_ns=0.10972 ...
+    SIGNOFF PASS monal_pe: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Top, release 1.2 (top_whole8) and release 1.3 (top_whole9)
+   :header-rows: 1
+
+   * - Figure
+     - top_whole8
+     - top_whole9
+   * - Setup at the slow corner
+     - +0.199 ns
+     - +0.258 ns
+   * - Hold at the fast corner
+     - +0.111 ns
+     - +0.110 ns
+   * - Clock skew at the slow corner
+     - 0.119 ns
+     - 0.171 ns
+   * - Synthesized cells
+     - 39,635
+     - 39,811
+   * - Logic cells (buffers and ties aside)
+     - 36,216
+     - 36,577
+   * - Power, peak window
+     - 266.66 mW
+     - 266.84 mW
+   * - Worst drop, VDD, VDD_SRCH, VSS
+     - 0.718%, 0.857%, 0.831%
+     - 0.707%, 0.859%, 0.799%
+   * - Mutants, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+
+The figures of runs/signoff.csv are those of part_whole7 and top_whole9.
+``signoff run signoff/LEVEL.toml -j 8 --release`` then passed at both
+levels on the same layouts, the partition's in 22 minutes (part_release4)
+and the top's in 28 (top_release4), beside the power-cycle runs::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS search_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS monal_pe: 31 passed; not applicable: frozen, rebuilt, faults
+
+No ``make signoff`` from a clean checkout was run for release 1.3. One was
+started from 6bcf090 (signoff_clean2), and its partition run passed, but it
+was stopped when the RESULT mend moved into the refine. Each step of
+``make signoff`` then ran on the working build: the two whole runs above,
+the six power-cycle runs of the netlist, and the own checks.
