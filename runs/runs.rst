@@ -732,3 +732,12 @@ signoff.rst, release_1_3.rst.
      - n/a
      - n/a
      - power and power_search PASS from every seed
+   * - ci5 (.ci/run from a clean clone of 558a6dd, 15:08 to 15:30)
+     - both
+     - GDS
+     - passed
+     - 0
+     - passed
+     - n/a
+     - 0
+     - exit 0 in 22 minutes
