@@ -84,10 +84,10 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core,reset_core_edge",
-      "+test=reset_axil",
+      "+test=reset_axil,engine_edges",
       "+test=reset_pix",
       "+test=reset_all +seed=3",
-      "+test=power",
+      "+test=power,window_broadcast",
       "+test=power_search,result_clear",
       "+test=bist,bist_images",
       "+test=thru +seed=2",

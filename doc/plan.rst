@@ -697,45 +697,62 @@ length, in mid-traffic, from a random start state, in each cycle of a
 transfer between clocks, and with an access in the first cycle after it
 ends.
 
-==============  ==============================================================
-Run             Content
-==============  ==============================================================
-workload        A full frame without line blanking and with a distinct value
-                in every pixel, the chamfer and broadcast, a 16-template
-                search with the store at 16 cycles, then the refine while a
-                second search runs on other templates and another window.
-                Prints ``FIGURE search_cycles`` and the FIGURE lines around
-                the peak window, and gives the activity for power.
-reset_core      ``rst_n`` alone in each sequencer state, mid-search and
-                mid-frame, with AXI4-Lite accesses held and beats on the
-                through bus.
-reset_axil      ``axil_rst_n`` alone in each phase of a write and a read, on
-                each divider phase.
-reset_pix       ``pix_rst_n`` alone at each FIFO pointer value and at a row's
-                first and last word.
-reset_all       The three resets together and overlapping, from a random
-                start state.
-power           A power cycle: partition outputs unknown while off, nothing
-                unknown at an always-on flop or a block output, and a
-                16-template search on the rebroadcast map. Run on the RTL and
-                on the final netlist.
-power_search    SEARCH written in every cycle from clamp release to 1,030
-                cycles after, power-good rising during a chamfer, and a frame
-                during a long search.
-bist            BIST started in each sequencer state and engine phase, then a
-                search.
-thru            The through bus under random valid and ready: two cycles of
-                latency, a beat a cycle, live in ``srch_off``.
-review          Strobes on each divider phase with an assertion on the
-                divider enable, a capture over a valid map, a search just
-                after a chamfer, POWER.on = 0 during BIST, template counts of
-                zero, fewer than eight records, coordinates at the range
-                limits, SLVERR after a core reset, and ``srch_pwr_req``
-                across ``axil_rst_n`` and test_mode.
-refine_overlap  A second search that ends during the first refine.
-srch_off        Frames captured one after another with the partitions off,
-                each replacing the silhouette.
-==============  ==============================================================
+================  ==============================================================
+Run               Content
+================  ==============================================================
+workload          A full frame without line blanking and with a distinct value
+                  in every pixel, the chamfer and broadcast, a 16-template
+                  search with the store at 16 cycles, then the refine while a
+                  second search runs on other templates and another window.
+                  Prints ``FIGURE search_cycles`` and the FIGURE lines around
+                  the peak window, and gives the activity for power.
+reset_core        ``rst_n`` alone in each sequencer state, mid-search and
+                  mid-frame, with AXI4-Lite accesses held and beats on the
+                  through bus.
+reset_axil        ``axil_rst_n`` alone in each phase of a write and a read, on
+                  each divider phase.
+reset_pix         ``pix_rst_n`` alone at each FIFO pointer value and at a row's
+                  first and last word.
+reset_all         The three resets together and overlapping, from a random
+                  start state.
+power             A power cycle: partition outputs unknown while off, nothing
+                  unknown at an always-on flop or a block output, and a
+                  16-template search on the rebroadcast map. Run on the RTL and
+                  on the final netlist.
+power_search      SEARCH written in every cycle from clamp release to 1,030
+                  cycles after, power-good rising during a chamfer, and a frame
+                  during a long search.
+bist              BIST started in each sequencer state and engine phase, then a
+                  search.
+thru              The through bus under random valid and ready: two cycles of
+                  latency, a beat a cycle, live in ``srch_off``.
+review            Strobes on each divider phase with an assertion on the
+                  divider enable, a capture over a valid map, a search just
+                  after a chamfer, POWER.on = 0 during BIST, template counts of
+                  zero, fewer than eight records, coordinates at the range
+                  limits, SLVERR after a core reset, and ``srch_pwr_req``
+                  across ``axil_rst_n`` and test_mode.
+refine_overlap    A second search that ends during the first refine.
+srch_off          Frames captured one after another with the partitions off,
+                  each replacing the silhouette.
+handover          BIST, MW_CMD, LOAD_DONE and STATUS at each cycle around a
+                  waiting list's copy and a search's end, and frames swept
+                  across a search's end.
+bist_images       Frames around and during a BIST, LOAD_DONE during a BIST,
+                  and BIST at each cycle around the start of a broadcast.
+reset_core_edge   ``rst_n`` at each 0.5 ns of a cycle, idle and around
+                  AXI4-Lite accesses, with a monitor on every east output.
+burst_boundary    Template and silhouette bases 4, 8 and 12 bytes below a 4 KB
+                  boundary.
+result_clear      A refine of 4 records after one of 8, with every RESULT field
+                  past the record count.
+window_broadcast  MW_CMD reads and writes of the map halves at each cycle
+                  around the start of a power-up rebroadcast and of the
+                  broadcast after a chamfer, each followed by a search.
+engine_edges      BIST and one-word frames at each cycle around the end of a
+                  full frame, and LOAD_DONE and SEARCH at each cycle around a
+                  frame's start.
+================  ==============================================================
 
 Scripts of the project cover what the sign-off command does not: a scan
 shift simulation through every chain, a short four-state simulation in which
