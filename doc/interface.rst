@@ -473,7 +473,7 @@ Chamfer and broadcast
 
 Search
   SEARCH is accepted when the partitions are ON, map_valid and map_loaded are
-  set, no search or BIST runs, no record list is pending and the template
+  set, no capture, search or BIST runs, no record list is pending and the template
   count is a positive multiple of 4. Otherwise it is refused.
   ERROR.count_invalid is set alone when the block is otherwise ready and
   only the count is wrong, and any other refusal sets ERROR.search_refused
@@ -519,8 +519,7 @@ Memory BIST
   BIST is accepted only when capture, chamfer, broadcast, search, refine and
   the memory window are idle, no record list is pending and no power change
   is pending; else ERROR.bist_refused. The capture is idle while no frame is
-  being taken, armed or not, and a frame or a broadcast that starts in the
-  cycle of the BIST command refuses it. It runs March C- on the five top
+  being taken, armed or not. It runs March C- on the five top
   memories and, if the partitions are ON, on their 16 banks. Banks that were
   off at the start, or whose run a loss of power-good cuts, read as not run
   in BIST_NOTRUN and set no fail bit. At the end done is set and IRQ
@@ -537,6 +536,14 @@ Memory window
 Requests that meet
 ------------------
 
+An engine owns its memories from the cycle in which it is decided to start,
+one cycle before its STATUS bit rises. A frame starts when its pix_sof word
+is taken, the chamfer when a frame ends or LOAD_DONE is accepted, and a
+broadcast when it is due and nothing holds it back. A command or a frame
+that comes in that cycle finds the engine busy. A memory window access owns
+its macro from the cycle in which MW_CMD is accepted to its last macro
+cycle, at most four core cycles later.
+
 .. list-table::
    :header-rows: 1
 
@@ -549,8 +556,17 @@ Requests that meet
    * - ARM and a frame while a search, pending list, refine or BIST uses
        the silhouette
      - The frame is dropped and counted; ARM stays set.
-   * - BIST in the cycle in which a frame or a broadcast starts
-     - The BIST is refused; the frame or broadcast goes on.
+   * - BIST or MW_CMD in the cycle in which a frame starts or ends or a
+       broadcast starts
+     - Refused; the frame, chamfer or broadcast goes on.
+   * - A broadcast due while a memory window access runs
+     - The broadcast waits for the access's end.
+   * - SEARCH or LOAD_DONE in the cycle in which a frame starts, and
+       LOAD_DONE in the cycle in which a frame ends
+     - Refused; the frame, or the chamfer of the frame that ended, goes on.
+   * - A frame in the cycle in which the previous frame ends, or in the
+       cycle after SEARCH is accepted
+     - The frame is dropped and counted; ARM stays set.
    * - POWER.on = 0 during a search, broadcast or BIST
      - Waits for its end.
    * - BIST with a power request pending, or any engine busy

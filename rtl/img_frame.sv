@@ -81,7 +81,8 @@ module img_frame (
 
   // frame decision
   assign abort = receiving & ((held_valid & held_sof) | ~fifo_live | overflow);
-  assign accept = held_valid & held_sof & ~(capture_busy & ~abort) & armed & ~sil_in_use & ~chamfer_busy;
+  // chamfer_busy rises a cycle after frame_end
+  assign accept = held_valid & held_sof & ~(capture_busy & ~abort) & armed & ~sil_in_use & ~chamfer_busy & ~frame_end;
   assign drop = held_valid & held_sof & ~accept;
   assign forward = accept | (receiving & held_valid & ~held_sof & ~abort);
   assign last_word = (col == 8'd159) && (row == 9'd511);

@@ -3,6 +3,7 @@ module img_schedule (
   input  logic clk,
   input  logic rst_n,
 
+  input  logic frame_accept,
   input  logic frame_start,
   input  logic frame_end,
   input  logic capture_busy,
@@ -13,6 +14,7 @@ module img_schedule (
   input  logic cmd_rebroadcast,
   input  logic map_unload,
   input  logic bist_clear_flags,
+  input  logic window_active,
 
   output logic chamfer_start,
   input  logic chamfer_done,
@@ -38,7 +40,8 @@ module img_schedule (
   logic rebroadcast_start;
   logic rebroadcast_empty;
 
-  assign load_accept = cmd_load_done & ~sil_in_use & ~capture_busy & ~chamfer_busy;
+  // chamfer_busy and capture_busy rise a cycle after a frame's end or start
+  assign load_accept = cmd_load_done & ~sil_in_use & ~capture_busy & ~chamfer_busy & ~frame_accept & ~frame_end;
 
   // a chamfer waits for a running broadcast
   assign chamfer_start = chamfer_pending & ~broadcast_busy;
@@ -64,7 +67,9 @@ module img_schedule (
   // An unload also stops the broadcast itself and forgets a rebroadcast, or
   // one cut by a loss of power could end after the next power-up and report
   // that rebroadcast done before the banks were written again.
-  assign broadcast_free = ~broadcast_busy & ~broadcast_done & ~chamfer_busy & ~map_unload;
+  // A window access that the register file has taken owns its macro until
+  // it ends, so a broadcast waits for it.
+  assign broadcast_free = ~broadcast_busy & ~broadcast_done & ~chamfer_busy & ~map_unload & ~window_active;
   assign auto_start = map_valid & ~map_loaded & partitions_on & ~search_busy & broadcast_free;
   assign rebroadcast_start = rebroadcast_pending & broadcast_free & map_valid;
   assign rebroadcast_empty = rebroadcast_pending & broadcast_free & ~map_valid;

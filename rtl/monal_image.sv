@@ -29,11 +29,13 @@ module monal_image (
   input  logic        cmd_rebroadcast,
   input  logic        map_unload,
   input  logic        bist_clear_flags,
+  input  logic        window_active,
 
   // status
   output logic        armed,
   output logic        capture_busy,
   output logic        frame_accept,
+  output logic        frame_end,
   output logic        broadcast_start,
   output logic        sil_valid,
   output logic        chamfer_busy,
@@ -95,7 +97,6 @@ module monal_image (
   logic [1:0]  bin_phase;
   logic        frame_clear;
   logic        frame_start;
-  logic        frame_end;
   logic        tail_done;
 
   // binning, opening and crop
@@ -264,6 +265,7 @@ module monal_image (
   img_schedule u_schedule (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .frame_accept         (frame_accept),
     .frame_start          (frame_start),
     .frame_end            (frame_end),
     .capture_busy         (capture_busy),
@@ -274,6 +276,7 @@ module monal_image (
     .cmd_rebroadcast      (cmd_rebroadcast),
     .map_unload           (map_unload),
     .bist_clear_flags     (bist_clear_flags),
+    .window_active        (window_active),
     .chamfer_start        (chamfer_start),
     .chamfer_done         (chamfer_done),
     .broadcast_start      (broadcast_start),

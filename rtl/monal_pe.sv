@@ -91,6 +91,7 @@ module monal_pe
   logic                              armed;
   logic                              capture_busy;
   logic                              frame_accept;
+  logic                              frame_end;
   logic                              broadcast_start;
   logic                              sil_valid;
   logic                              chamfer_busy;
@@ -215,6 +216,7 @@ module monal_pe
   logic                              window_write;
   logic                              window_read;
   logic                              window_busy;
+  logic                              window_active;
   logic [63:0]                       window_rdata;
   logic                              mw_req;
   logic                              mw_we;
@@ -369,6 +371,7 @@ module monal_pe
     .armed              (armed),
     .capture_busy       (capture_busy),
     .frame_accept       (frame_accept),
+    .frame_end          (frame_end),
     .broadcast_start    (broadcast_start),
     .sil_valid          (sil_valid),
     .chamfer_busy       (chamfer_busy),
@@ -474,8 +477,9 @@ module monal_pe
   assign clamp_pass = (seq_clamp_pass & srch_pwr_good) | test_mode;
 
   // image pipeline
-  // A BIST overwrites the image memories, so it holds them from its start.
-  assign sil_in_use = search_busy | list_pending | refine_busy | bist_start | bist_busy;
+  // A search and a BIST hold the silhouette from their start pulses on.
+  assign sil_in_use = search_busy | list_pending | refine_busy | search_start | bist_start | bist_busy;
+  assign window_active = window_write | window_read | window_busy;
 
   monal_image u_image (
     .clk                  (clk),
@@ -498,9 +502,11 @@ module monal_pe
     .cmd_rebroadcast      (cmd_rebroadcast),
     .map_unload           (map_unload),
     .bist_clear_flags     (bist_start),
+    .window_active        (window_active),
     .armed                (armed),
     .capture_busy         (capture_busy),
     .frame_accept         (frame_accept),
+    .frame_end            (frame_end),
     .broadcast_start      (broadcast_start),
     .sil_valid            (sil_valid),
     .chamfer_busy         (chamfer_busy),

@@ -21,6 +21,7 @@ module top_regs
   input  logic                               armed,
   input  logic                               capture_busy,
   input  logic                               frame_accept,
+  input  logic                               frame_end,
   input  logic                               sil_valid,
   input  logic                               chamfer_busy,
   input  logic                               map_valid,
@@ -147,6 +148,7 @@ module top_regs
   logic        disarm_bit;
   logic        sil_in_use;
   logic        load_starts;
+  logic        engines_starting;
   logic        engines_idle;
   logic        search_ready;
   logic        count_valid;
@@ -154,6 +156,7 @@ module top_regs
   logic        bist_ready;
   logic        bist_accept;
   logic        window_request;
+  logic        window_active;
   logic        window_ready;
 
   logic [6:0]  error;
@@ -191,24 +194,29 @@ module top_regs
 
   // LOAD_DONE comes before SEARCH and BIST in one write, and a load that
   // starts clears map_valid and starts the chamfer, so it refuses both. A
-  // BIST overwrites the image memories, so it holds the silhouette from its
-  // acceptance on.
-  assign sil_in_use = search_busy || list_pending || refine_busy || bist_start || bist_busy;
+  // search or a BIST holds the silhouette from its acceptance on.
+  assign sil_in_use = search_busy || list_pending || refine_busy || search_start || bist_start || bist_busy;
   assign load_starts = load_bit && !sil_in_use && !capture_busy && !chamfer_busy;
 
-  assign engines_idle = !capture_busy && !chamfer_busy && !broadcast_busy && !search_busy && !list_pending && !refine_busy && !bist_busy;
+  // A frame, the chamfer after a frame and a broadcast raise their busy
+  // flags a cycle after they are decided. A command in that cycle is refused,
+  // since the engine owns the memories from the decision on.
+  assign engines_starting = frame_accept || frame_end || broadcast_start;
+  assign engines_idle = !capture_busy && !chamfer_busy && !broadcast_busy && !search_busy && !list_pending && !refine_busy && !bist_busy && !engines_starting;
 
-  assign search_ready = partitions_on && map_valid && map_loaded && !search_busy && !bist_busy && !list_pending && !load_starts;
+  // A frame clears map_loaded two cycles after it is taken.
+  assign search_ready = partitions_on && map_valid && map_loaded && !search_busy && !bist_busy && !list_pending && !load_starts && !frame_accept && !capture_busy;
   assign count_valid = (template_count != 16'd0) && (template_count[1:0] == 2'd0);
   assign search_accept = search_bit && search_ready && count_valid;
 
-  // a frame or a broadcast that starts in the cycle of the command keeps the
-  // memories
-  assign bist_ready = engines_idle && !frame_accept && !broadcast_start && !window_busy && !power_pending && !load_starts && !search_accept;
+  // window access from its acceptance to its last macro cycle
+  assign window_active = window_write || window_read || window_busy;
+
+  assign bist_ready = engines_idle && !window_active && !power_pending && !load_starts && !search_accept;
   assign bist_accept = bist_bit && bist_ready;
 
   assign window_request = write_act && (addr == ADDR_MW_CMD) && (wdata[0] || wdata[1]);
-  assign window_ready = engines_idle && !window_busy;
+  assign window_ready = engines_idle && !window_active;
 
   // command pulses
   always_ff @(posedge clk or negedge rst_n) begin
