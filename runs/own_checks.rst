@@ -86,6 +86,51 @@ period less the 7.2 ns budget) both pass (sdf5)::
     sdf_bist_fast PASS
       0 timing violations, 0 of them before 8 ns, 0 later ones waived
 
+On the layouts of release 1.4 (part_run25 and top_run33, run own_checks30,
+the same command, then ``make ir_sum`` on the folders of top_whole10 and
+part_whole8)::
+
+    func slow setup 0.126 tns 0.000 hold 0.341 hold_tns 0.000
+    func fast setup 2.252 tns 0.000 hold 0.101 hold_tns 0.000
+    srch_off slow setup 0.126 tns 0.000 hold 0.341 hold_tns 0.000
+    srch_off fast setup 2.252 tns 0.000 hold 0.101 hold_tns 0.000
+    shift slow setup 6.126 tns 0.000 hold 0.341 hold_tns 0.000
+    shift fast setup 7.130 tns 0.000 hold 0.101 hold_tns 0.000
+    largest view gain +0.002 ns: u_part1/pt_ready hold in func at slow
+    BOUNDARY PASS: no pin reads more than 0.020 ns better through the view
+    SUPPLY CHECK PASS
+    UTILIZATION CHECK PASS search_partition
+    UTILIZATION CHECK PASS monal_pe
+    PASS scan shift: 4 chains, 1320 shifts
+    PASS scan shift: 24 chains, 1481 shifts
+    XCHECK PASS: 21872 through bus beats sent, 21867 delivered
+    XMON PASS: 67412 samples of 8612 always-on registers (1476 with a reset), no unknown register or output
+    netlist_bist PASS
+    HANDOFF PASS: 28 checks of /work/main/build/handoff
+    IR SUM PASS
+
+Utilization is 67.3% at the top and 54.9% in the partition. Scan shift with
+the layout's delays passes for both levels at both corners, and so does the
+slow BIST run. The fast BIST run fails, and stays a listed miss::
+
+    waived (line 15, scan-enable-low): $setup negedge SCD of ...u_fifo.g_pointer_sync[0].u_wr_to_rd.data_out$_DFF_PP0_ at 898764.905 ns, short by 28 ps
+    pin not identified: ...u_fifo.rd_binary[1]$_DFFE_PP0P_: 2 SETUP checks of 125 ps in the SDF
+    pin not identified: ...u_fifo.rd_binary[2]$_DFFE_PP0P_: 2 SETUP checks of 126 ps in the SDF
+    3 timing violations, 0 of them before 8 ns, 1 later ones waived
+    sdf_bist_fast FAIL: 2 timing violations (2 $setup), first $setup at ...u_fifo.rd_binary[1]$_DFFE_PP0P_ (sg13g2_sdfrbpq_2) at 898764.902 ns, short by 17 ps
+
+The bench's BIST run pulses pix_rst_n, and the pixel FIFO's read side takes
+that reset asynchronously. In a probe run of the same simulation with a
+monitor on the read side's reset net (not committed), that net fell at
+898,764.622 ns and rose again at 898,997.514 ns. The read pointer's D pins
+(fed by ``rd_gray``, which the same net resets) changed about 0.11 ns before
+the clock edge at 898,765.010 ns, while the capturing registers were held in
+reset by that same net, so their capture was overridden and the bench
+passed. The waiver rows do not cover this case (their reset condition asks
+for a D driven by a flop whose D is tied high), so the verdict stays FAIL.
+The run of release 1.3's layouts showed no violation at this pulse, since
+it depends on where the pulse falls against the clock at the fast corner.
+
 Flat timing
 -----------
 
@@ -240,6 +285,14 @@ BENCH, POWERX (8 power cycles, 17 changes) and XMON (211,228 samples) PASS
 in about 50 minutes each, and the three power runs with POWERX (4 power
 cycles, 10 changes) and XMON (335,661, 334,994 and 336,584 samples) PASS in
 about 2 hours each.
+
+On the release 1.4 netlists (part_run25 and top_run33, run power8, ``make
+-j 4 -k netlist_power_power_seed1 ...`` with the three power runs first,
+from 17:53 on 2026-12-25, beside the whole sign-offs and the own checks)
+all six passed with the same counts as power7: power_search with POWERX
+(8 power cycles, 17 changes) and XMON (211,228 samples), power with POWERX
+(4 power cycles, 10 changes) and XMON (335,661, 334,994 and 336,584
+samples), the power runs ending at about 19:30.
 
 The new check was seen to fail on the RTL with the search's abort turned
 off (``running && abort`` made false in a copy of ``top_search.sv``)::

@@ -7,7 +7,7 @@ and 50 ps uncertainty. "Flow" figures are the layout tool's own reports;
 "sign-off" figures come from the sign-off command with its own extraction.
 Overflow is the global router's, in tracks. Records: first_synthesis.rst,
 placement.rst, partition_route.rst, top_route.rst, top_eco.rst, bench.rst,
-signoff.rst, release_1_3.rst.
+signoff.rst, release_1_3.rst, release_1_4.rst.
 
 .. list-table::
    :header-rows: 1
@@ -741,3 +741,93 @@ signoff.rst, release_1_3.rst.
      - n/a
      - 0
      - exit 0 in 22 minutes
+   * - top_run32 (release 1.4 RTL before SEARCH waited for a capture, on part_run25's views)
+     - monal_pe
+     - GDS
+     - +0.062 (func and srch_off slow, ECO check)
+     - 0
+     - +0.103 (fast, ECO check)
+     - 8,094 over derated capacity on 4,867 edges
+     - 0 (router)
+     - sign-off slack, electrical, clocks (top_check32): setup +0.246, hold +0.111; replaced by top_run33 when SEARCH also waits for a capture
+   * - top_run33 (release 1.4 RTL of e5e8c25, on part_run25's views)
+     - monal_pe
+     - GDS
+     - +0.126 (func and srch_off slow, ECO check)
+     - 0
+     - +0.101 (fast, ECO check)
+     - 9,113 over derated capacity on 5,597 edges
+     - 0 (router)
+     - release 1.4 layout; sign-off slack, electrical, clocks (top_check33): setup +0.319, hold +0.108
+   * - part_whole8 (whole sign-off with --record, own --out; layout part_run25, bench of 3e2c8cc)
+     - search_partition
+     - GDS
+     - +1.398
+     - 0
+     - +0.146
+     - n/a
+     - 0
+     - SIGNOFF PASS, 29 passed; 50.997 mW, mutants 27 of 30 and 15 of 20; figures equal to the record. Its own --out left the partition's default report folder stale for the top's levels check
+   * - top_whole10 (whole sign-off with --record; layout top_run33)
+     - monal_pe
+     - GDS
+     - +0.319
+     - 0
+     - +0.108
+     - n/a
+     - 0, main rules
+     - SIGNOFF FAIL in levels alone (the partition's report in its default folder predates the RTL change); 29 passed, figures recorded: 266.71 mW, synth cells 39,998, mutants 26 of 30 and 16 of 20 (survivor 107, now caught by 54ae89d)
+   * - own_checks30 (flat timing, boundary, supplies, utilization, scan shift, X after reset, BIST, hand-off, ir_sum, layout delays; part_run25, top_run33)
+     - both
+     - GDS
+     - +0.126 (func and srch_off slow, flat)
+     - 0
+     - +0.101 (fast, flat)
+     - n/a
+     - n/a
+     - every check PASS (BOUNDARY +0.002 ns, HANDOFF 28, utilization 67.3% and 54.9%, IR sum on top_whole10 and part_whole8) but sdf_bist_fast, FAIL on two setup checks of read-pointer registers held in reset (runs/own_checks.rst)
+   * - power8 (power-cycle runs of the release 1.4 netlists, seeds 1 to 3, side by side)
+     - both
+     - gate-level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power and power_search PASS from every seed
+   * - sdfprobe (the fast BIST run with the layout's delays again, with a monitor on the pixel FIFO's read-side reset net; not committed)
+     - monal_pe
+     - gate-level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the reset net is low from 898,764.622 to 898,997.514 ns, across the clock edge of the two failing setup checks; BENCH PASS
+   * - part_release5 (release sign-off in the default folder; layout part_run25, bench of 54ae89d)
+     - search_partition
+     - GDS
+     - +1.398
+     - 0
+     - +0.146
+     - n/a
+     - 0
+     - SIGNOFF PASS, 30 passed, record 17 of 17; release 1.4
+   * - ci6 (.ci/run from a clean clone of 54ae89d, 19:19 to 19:39, beside the partition's release run)
+     - both
+     - GDS
+     - passed
+     - 0
+     - passed
+     - n/a
+     - 0
+     - exit 0 in 19 minutes; mutants at the top 26 of 30 and 17 of 20
+   * - top_release5 (release sign-off in the default folder; layout top_run33, bench of 54ae89d)
+     - monal_pe
+     - GDS
+     - +0.319
+     - 0
+     - +0.108
+     - n/a
+     - 0, main rules
+     - SIGNOFF PASS, 31 passed, record 18 of 18, levels on part_release5, mutants 26 of 30 and 17 of 20; release 1.4

@@ -2,19 +2,19 @@ name,figure,value
 monal_pe,bench_peak_end_ns,1.36557e+07
 monal_pe,bench_peak_start_ns,1.36271e+07
 monal_pe,bench_search_cycles,2103
-monal_pe,cell_area_um2,912311
+monal_pe,cell_area_um2,910740
 monal_pe,core_area_um2,7.25612e+06
 monal_pe,die_area_um2,7.71519e+06
-monal_pe,excepted_endpoints,928
+monal_pe,excepted_endpoints,944
 monal_pe,exceptions,14
-monal_pe,hold_slack_ns,0.109717
+monal_pe,hold_slack_ns,0.108336
 monal_pe,max_delays_ns,8
 monal_pe,period_ns,8
-monal_pe,power_mw,266.836
-monal_pe,setup_slack_ns,0.258315
-monal_pe,synth_cells,39811
-monal_pe,timed_endpoints,59899
-monal_pe,wire_length_um,3.89645e+06
+monal_pe,power_mw,266.709
+monal_pe,setup_slack_ns,0.318894
+monal_pe,synth_cells,39998
+monal_pe,timed_endpoints,59907
+monal_pe,wire_length_um,3.93818e+06
 search_partition,bench_peak_end_ns,1.36557e+07
 search_partition,bench_peak_start_ns,1.36271e+07
 search_partition,bench_search_cycles,2103

@@ -557,7 +557,7 @@ The top (top_whole9, 27 minutes)::
      - 26 of 30, 17 of 20
      - 26 of 30, 17 of 20
 
-The figures of runs/signoff.csv are those of part_whole7 and top_whole9.
+The figures of runs/signoff.csv were then those of part_whole7 and top_whole9.
 ``signoff run signoff/LEVEL.toml -j 8 --release`` then passed at both
 levels on the same layouts, the partition's in 22 minutes (part_release4)
 and the top's in 28 (top_release4), beside the power-cycle runs::
@@ -575,3 +575,83 @@ started from 6bcf090 (signoff_clean2), and its partition run passed, but it
 was stopped when the RESULT mend moved into the refine. Each step of
 ``make signoff`` then ran on the working build: the two whole runs above,
 the six power-cycle runs of the netlist, and the own checks.
+
+Release 1.4 layouts
+-------------------
+
+The partition is unchanged and keeps part_run25. The top carries the mend
+of release 1.4 (runs/release_1_4.rst) and was laid out again as top_run33.
+The partition's whole run with ``--record`` (part_whole8, 30 minutes, -j 4)
+went to a folder of its own and passed with the figures of the record::
+
+    PASS  slack        42 of 42 items passed, 516 s
+    PASS  mutants      2 of 2 items passed, 1693 s
+    SIGNOFF PASS search_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's whole run with ``--record`` (top_whole10, 47 minutes, -j 4) then
+read the partition's report in its default folder, which predates the
+RTL of release 1.4, and failed the levels check alone; every other check
+passed and its figures went into runs/signoff.csv::
+
+    PASS  slack        69 of 69 items passed, 789 s
+    PASS  drc          3 of 3 items passed, 1080 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  ir           3 of 3 items passed, 1694 s
+    PASS  mutants      2 of 2 items passed, 2659 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail search_partition: build/signoff/search_partition/report.json says PASS, but changed since: rtl/img_frame.sv, rtl/img_schedule.sv, rtl/monal_image.sv, rtl/top_regs.sv, rtl/monal_pe.sv
+    figures: ... synth_cells=39998 ... power_mw=266.71 period_ns=8 setup_slack_ns=0.31889 hold_slack_ns=0.10834 ...
+    SIGNOFF FAIL monal_pe (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Top, release 1.3 (top_whole9) and release 1.4 (top_whole10)
+   :header-rows: 1
+
+   * - Figure
+     - top_whole9
+     - top_whole10
+   * - Setup at the slow corner
+     - +0.258 ns
+     - +0.319 ns
+   * - Hold at the fast corner
+     - +0.110 ns
+     - +0.108 ns
+   * - Clock skew at the slow corner
+     - 0.171 ns
+     - 0.120 ns
+   * - Synthesized cells
+     - 39,811
+     - 39,998
+   * - Logic cells (buffers and ties aside)
+     - 36,577
+     - 36,658
+   * - Power, peak window
+     - 266.84 mW
+     - 266.71 mW
+   * - Worst drop, VDD, VDD_SRCH, VSS
+     - 0.707%, 0.859%, 0.799%
+     - 0.719%, 0.859%, 0.796%
+   * - Mutants, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 16 of 20
+
+The figures of runs/signoff.csv are now those of part_whole8, equal to
+part_whole7's, and of top_whole10. The control survivor that top_whole10 added (the register file's in-use
+term) got a bench check at 54ae89d. ``signoff run signoff/LEVEL.toml
+--release``, in the default folders, then passed at both levels on the same
+layouts with the bench of 54ae89d, the partition's in 31 minutes with -j 4
+(part_release5) and the top's in 25 minutes with -j 8 (top_release5)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS search_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  mutants      2 of 2 items passed, 1460 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS monal_pe: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's mutation run there caught 26 of 30 and 17 of 20.
+
+No ``make signoff`` from a clean checkout was run for release 1.4; each of
+its steps ran on the working build (part_whole8, top_whole10, part_release5,
+top_release5, power8, own_checks30).

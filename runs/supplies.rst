@@ -16,16 +16,16 @@ measured drop times 1.25.
    :header-rows: 1
 
    * - Rail
-     - Top (top_whole9)
-     - Partition (part_whole7)
+     - Top (top_whole10)
+     - Partition (part_whole8)
      - Sum at the workload
      - Sum at 1.25 times the workload
      - Limit
    * - VDD
-     - 8.490 mV
+     - 8.622 mV
      - not on VDD
-     - 8.490 mV, 0.707%
-     - 10.61 mV, 0.884%
+     - 8.622 mV, 0.718%
+     - 10.78 mV, 0.898%
      - 2%
    * - VDD_SRCH
      - 10.300 mV
@@ -34,21 +34,25 @@ measured drop times 1.25.
      - 13.81 mV, 1.151%
      - 2%
    * - VSS
-     - 9.580 mV
+     - 9.550 mV
      - 0.422 mV
-     - 10.002 mV, 0.834%
-     - 12.50 mV, 1.042%
+     - 9.972 mV, 0.831%
+     - 12.47 mV, 1.039%
      - 2%
 
-Power in the window: 266.84 mW for the top with its four partitions at
-51.00 mW each (top_whole9, part_whole7, the layouts of release 1.3).
+Power in the window: 266.71 mW for the top with its four partitions at
+51.00 mW each (top_whole10, part_whole8, the layouts of release 1.4).
 ``make ir_sum`` on the two runs' ``ir`` folders (limit 1.6% at the
 workload, which is 2% at 1.25 times)::
 
     net          top mV  partition mV   sum mV   sum %
     VDD_SRCH     10.300         0.750   11.050   0.921
-    VSS           9.580         0.422   10.002   0.834
+    VSS           9.550         0.422    9.972   0.831
     IR SUM PASS
+
+Release 1.3 (top_whole9, part_whole7, 266.84 mW) read VDD 8.490 mV,
+VDD_SRCH 11.050 mV and VSS 10.002 mV in sum, 0.884%, 1.151% and 1.042% at
+1.25 times the workload.
 
 Release 1.2 (top_whole8, part_whole5, 266.66 mW) read VDD 8.610 mV,
 VDD_SRCH 11.050 mV and VSS 10.391 mV in sum, 0.897%, 1.151% and 1.082% at
@@ -72,8 +76,8 @@ Connections
 -----------
 
 The supply check (``make supplies``, ``scripts/check_supplies.py``, on
-top_run24 and part_run23, again on top_run26 and top_run29, and on
-top_run31 and part_run25 with the counts below, own_checks29) reads every
+top_run24 and part_run23, again on top_run26, top_run29 and top_run31, and
+on top_run33 and part_run25 with the counts below, own_checks30) reads every
 instance's supply pins in both final DEFs::
 
     level      cells                  power     ground     count
@@ -82,10 +86,10 @@ instance's supply pins in both final DEFs::
     partitions fill and decap cells   VDD_SRCH  VSS       157004
     partitions logic cells            VDD_SRCH  VSS       107632
     top        SRAMs                  VDD       VSS            5
-    top        antenna diodes         VDD       VSS          726
+    top        antenna diodes         VDD       VSS          729
     top        clamp cells            VDD       VSS          116
-    top        fill and decap cells   VDD       VSS        50905
-    top        logic cells            VDD       VSS        48864
+    top        fill and decap cells   VDD       VSS        50957
+    top        logic cells            VDD       VSS        48774
     top        partition copies       VDD_SRCH  VSS            4
     partition ports fed by the top: VDD_SRCH from VDD_SRCH, VSS from VSS
     SUPPLY CHECK PASS
