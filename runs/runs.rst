@@ -831,3 +831,12 @@ signoff.rst, release_1_3.rst, release_1_4.rst.
      - n/a
      - 0, main rules
      - SIGNOFF PASS, 31 passed, record 18 of 18, levels on part_release5, mutants 26 of 30 and 17 of 20; release 1.4
+   * - ci7 (.ci/run from a clean clone of 5c04425, 20:20 to 20:39)
+     - both
+     - GDS
+     - passed
+     - 0
+     - passed
+     - n/a
+     - 0
+     - exit 0 in 18 minutes
