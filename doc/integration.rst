@@ -226,8 +226,8 @@ clock.
        reset, ``srch_pwr_req`` low), both sides of the pixel FIFO and the
        beats on the through bus. The AXI4-Lite side sees it at axil_aclk
        edges through a two-flop synchronizer: its ready outputs are low from
-       the third edge, and every access held or taken before then is
-       answered SLVERR.
+       the third edge, and accesses around the reset are answered as the
+       ``rst_n`` row of "Monal-PE interface", Resets, says.
    * - ``axil_rst_n``
      - 4 axil_aclk cycles (64 ns)
      - The AXI4-Lite handshake and holding registers only.

@@ -601,8 +601,11 @@ Resets
        AXI4-Lite side sees rst_n through a two-flop synchronizer on
        axil_aclk, so its outputs change only at rising edges of axil_aclk.
        From the third rising edge after rst_n falls its ready outputs are
-       low, and every access that it holds or takes before then is answered
-       SLVERR. Beats on the through bus are lost. The template
+       low. Every access that it takes after rst_n falls, or holds then, is
+       answered SLVERR, except that one which the core registers had
+       already carried out may be answered OKAY, with read data from before
+       the reset, at the latest at the third edge. Beats on the through bus
+       are lost. The template
        store's read channel must be reset with rst_n, since outstanding
        read data cannot be told from new data.
    * - ``axil_rst_n``

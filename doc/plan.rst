@@ -456,8 +456,9 @@ asserted, so axil_clk and ``axil_aclk`` keep running through either reset
 alone. The AXI4-Lite side sees the core reset through a two-flop
 ``monal_sync`` on axil_clk, which takes the assertion at an edge too, so the
 handshake and the east outputs change only at axil_clk edges. Its ready
-outputs fall at the second edge after ``rst_n`` falls, and an access held or
-taken by then is answered SLVERR. Each answer is given two edges after the
+outputs are low from the third rising edge after ``rst_n`` falls, and the
+answers to accesses around the reset are those of the ``rst_n`` row of
+"Monal-PE interface", Resets. Each answer is given two edges after the
 strobe's end has taken the core's data, and is SLVERR if the synchronizer
 shows the reset by then. The core's read data register has no reset and is
 loaded one core cycle before it is taken, so a reset that spoils those data
