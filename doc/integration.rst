@@ -63,8 +63,9 @@ the four partitions, and VSS is common. Both supplies are at 1.2 V, so the
 block has no level shifters.
 
 The three nets run in a ring around the core, on TopMetal1 along the west and
-east sides and on TopMetal2 along the north and south sides, each 10 um wide
-with 2 um between them. VDD is the outer row, VSS the middle one and VDD_SRCH
+east sides, 10 um wide with 2 um between them, and on TopMetal2 along the
+north and south sides, 8 um wide with 5 um between them, as the kit's rule
+TM2.bR asks beside TopMetal2 lines wider than 5 um. VDD is the outer row, VSS the middle one and VDD_SRCH
 the inner one. Each net has six supply pins, its taps: TopMetal2 pieces
 20 um wide that run from the net's own ring row straight out to the die
 edge, three on the north edge and three on the south. The outer rows are

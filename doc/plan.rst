@@ -626,6 +626,13 @@ relying on conduction inside a partition. VDD runs along the die
 edges and down the spine and band on TopMetal2 and TopMetal1, with Metal5 and
 Metal1 rails under the top's cells.
 
+Every TopMetal2 line of the top is wider than 5 um, so each keeps 5 um from
+its neighbours wherever they run side by side for more than 50 um, the kit's
+recommended rule TM2.bR: the ring's rows are 8 um wide at 5 um, the combs'
+8 um fingers stand 7 um apart and the band's 6 um stripes 9 um apart, each
+spread evenly over its 30 um pitch. Sign-off runs the rule as one of its own
+decks, since the kit's deck does not find two wide lines too close.
+
 The static drop must stay within 2% per rail at 1.25 times the peak
 workload, which is 2% / 1.25 = 1.6% at the workload itself. The drops of the
 two levels add, so the partition gets 0.6% (7.2 mV at 1.2 V) and the top

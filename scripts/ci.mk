@@ -51,7 +51,18 @@ ci-monal_pe: ci-search_partition
 .PHONY: ci-own
 ci: ci-own
 ci-own: ci-monal_pe
-	$(MAKE) -k supplies flat_timing utilization scan_shift netlist_xcheck netlist_bist rtl_power gating_sim handoff
+	$(MAKE) -k supplies wide_space flat_timing utilization scan_shift netlist_xcheck netlist_bist rtl_power gating_sim handoff
+
+# The kit's recommended rule TM2.bR on the top's final GDS, by the own deck
+# that sign-off also runs (the partition draws no TopMetal2); strict, it
+# ends in an error on any marker or on an empty layer.
+.PHONY: wide_space
+wide_space:
+	mkdir -p build/wide_space
+	klayout -b -r signoff/rules/tm2_wide_space.drc -rd input=$(call LEVEL_BASE,monal_pe)/6_final.gds \
+	  -rd top_cell=monal_pe -rd report=build/wide_space/monal_pe.lyrdb -rd strict=1 > build/wide_space/monal_pe.log 2>&1 \
+	  && grep 'TM2.bR in' build/wide_space/monal_pe.log && echo "WIDE SPACE PASS" \
+	  || { grep -h 'TM2.bR\|ERROR' build/wide_space/monal_pe.log; echo "WIDE SPACE FAIL: see build/wide_space/monal_pe.log"; exit 1; }
 
 # Whole sign-off of every level, partition first, from a clean checkout.
 # It runs outside CI; its failures are the next work. The six power-cycle
@@ -64,7 +75,7 @@ signoff:
 	$(MAKE) DESIGN=search_partition finish views
 	$(MAKE) DESIGN=monal_pe finish
 	$(MAKE) -j 5 -k signoff_levels netlist_power
-	$(MAKE) -k layout_checks scan_shift netlist_xcheck netlist_bist handoff sdf_sim compare_boundary
+	$(MAKE) -k layout_checks wide_space scan_shift netlist_xcheck netlist_bist handoff sdf_sim compare_boundary
 
 signoff_levels:
 	signoff run signoff/search_partition.toml -j $(NUM_CORES) --out build/signoff/search_partition

@@ -28,6 +28,9 @@ sdc = ["constraints/monal_pe_shift.sdc"]
 # passes them in its own run.
 [decks]
 extra_rules = false
+# The kit's recommended rule TM2.bR, as an own deck: the kit's deck, run by
+# KLayout 0.30, finds no pair of wide TopMetal2 lines too close.
+own = ["signoff/rules/tm2_wide_space.drc"]
 
 # SRAMs of the top
 [[macro]]

@@ -30,8 +30,10 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 # The grid builder cuts core-grid wires that come within about 3.3 um of a
 # partition, and the partitions stand at the core's edge: at a core offset of
 # 3 um the ring's TopMetal1 sides were cut next to every partition, so it is
-# 4.5 um.
-add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 \
+# 4.5 um. The kit asks 5 um between TopMetal2 lines wider than 5 um over a
+# run of more than 50 um (TM2.bR), so the north and south rows are 8 um wide
+# at 5 um, in the same 34 um as the 10 um TopMetal1 sides at 2 um.
+add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths {10.0 8.0} -spacings {2.0 5.0} \
   -core_offsets 4.5 -nets {VDD_SRCH VSS VDD}
 
 # rails under the top's cells
@@ -64,20 +66,22 @@ foreach {gap nets} [list $gap_west {VDD_SRCH VSS} $gap_east {VSS VDD_SRCH}] {
     -offset [format %.2f [expr {$centre - 6.0}]] -number_of_straps 1 -nets $nets -extend_to_core_ring
 }
 
-# TopMetal2 over the band for VDD and VSS
+# TopMetal2 over the band for VDD and VSS, evenly spread: 9 um apart, as
+# TM2.bR asks at least 5 um beside these 6 um lines
 set band_pitch 30.0
-add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -pitch $band_pitch \
+add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -spacing 9.0 -pitch $band_pitch \
   -offset [expr {$part_h + 12.0}] -number_of_straps [expr {int(($band_h - 24.0) / $band_pitch)}] \
   -nets {VDD VSS} -extend_to_core_ring
 
 # Combs over the partitions. The top owns only TopMetal2 there, so the
 # VDD_SRCH and VSS teeth alternate across each partition and reach the
-# backbones at both of its sides.
+# backbones at both of its sides. The teeth are evenly spread, 7 um apart,
+# as TM2.bR asks at least 5 um beside these 8 um lines.
 set comb_pitch 30.0
 set teeth [expr {int(($part_h - 12.0) / $comb_pitch)}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch $comb_pitch -offset 6.0 \
+add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 7.0 -pitch $comb_pitch -offset 6.0 \
   -number_of_straps $teeth -nets {VDD_SRCH VSS} -extend_to_core_ring
-add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch $comb_pitch \
+add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 7.0 -pitch $comb_pitch \
   -offset [expr {$part_h + $band_h + 6.0}] -number_of_straps $teeth -nets {VDD_SRCH VSS} -extend_to_core_ring
 
 # The via stacks from the rails keep the five columns of a 2.2 um strap, so
