@@ -126,8 +126,10 @@ monitor on the read side's reset net (not committed), that net fell at
 (fed by ``rd_gray``, which the same net resets) changed about 0.11 ns before
 the clock edge at 898,765.010 ns, while the capturing registers were held in
 reset by that same net, so their capture was overridden and the bench
-passed. The waiver rows do not cover this case (their reset condition asks
-for a D driven by a flop whose D is tied high), so the verdict stays FAIL.
+passed. Neither the scan-enable-low nor the reset-assertion row covers
+this case (the latter asks for a D driven by a flop whose D is tied high),
+and the verdict failed. The held-in-clear rows are meant for it, but this
+run has not been repeated with the probe.
 The run of release 1.3's layouts showed no violation at this pulse, since
 it depends on where the pulse falls against the clock at the fast corner.
 
@@ -364,11 +366,12 @@ the capture::
 The simulator's report names the instance and the kind of check, not the
 pin. The verdict now finds the pin and edge in the SDF that the run applied:
 the check of that instance and kind whose limit, in the values that the run
-simulates, equals the reported limit to the picosecond; where none or more
-than one pin fits, the violation fails. It then accepts a violation only
-where a row of ``tb/gate/sdf_waivers.tsv`` names its check, edge and pin and
-the row's condition holds in the final netlists. Two rows stand, each with
-its reason in the file:
+simulates, equals the reported limit to the picosecond; where no pin fits,
+the violation fails, and where several fit, only a row that names all of
+them can accept it. It then accepts a violation only where a row of
+``tb/gate/sdf_waivers.tsv`` names its check, edge and pin and the row's
+condition holds in the final netlists or in the run's record of the flops'
+clears. Four rows stand, each with its reason in the file:
 
 - ``$setup`` on SCD (either edge), in a run that holds ``scan_en`` low from
   start to end, on a flop whose SCE the verdict traces through buffers alone
@@ -382,6 +385,29 @@ its reason in the file:
   buffers alone: the reset synchronizer's assertion, which the same reset
   overrides at that edge. The rising edge, at the reset's release, is clocked
   and stays checked.
+- ``$setup`` and ``$hold`` (a row each) on D, SCD or SCE, either edge, of
+  any flop whose own RESET_B pin was 0 in the same run from before the
+  earlier of the check's two events until one clear window after the later
+  one. A flop held in its clear through the clock edge is forced to 0
+  whatever it would capture. The window is the run's longest clock period,
+  40 ns in every run (the shift clock, and pix_clk in the BIST runs, longer
+  than axil_aclk's 16 ns), so it reaches past the next rising edge of every
+  running clock. The SDF's removal limit is no use here, because it is
+  negative for every flop of the partition's files (-0.096 to -0.059 ns
+  fast, -0.304 to -0.140 ns slow, in ``build/sdf_probe``) and would end the
+  window before the edge.
+
+The record comes from a probe module that ``tb/gate/clear_probe.py``
+writes from the final netlists into each run's folder, and that the
+simulator runs as a second top beside the bench. It writes RESET_B of every
+flop at time 0 and at each change, in ps, and an end line when the run
+finishes (``clear_record.txt``). A flop whose RESET_B comes from a tie-high
+cell through buffers is only named as tied, because a reference to a cell's
+pin slows the simulation of that cell. The verdict fails a run whose record
+is missing, holds a line it cannot read or has no end line. It refuses the
+row where the pin is 1 or unknown at any time of the window, where the flop
+is tied or not in the record, and where the record ends before the window
+closes.
 
 Run again on sdf4's simulation outputs (run sdf4b, the verdict alone), the
 three are::

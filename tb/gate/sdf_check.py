@@ -12,8 +12,9 @@ pin. The pin and edge are found from the SDF: the check of that instance and
 kind whose limit (the value that the run simulates) equals the reported one
 to the picosecond. A violation is accepted only where a row of the waiver
 file names its instance, check, pin and edge, and the row's condition holds
-in the netlist (see the waiver file). A violation whose pin can't be told
-apart, or that no row accepts, fails the run.
+in the netlist or in the run's record of the flops' clears (see the waiver
+file). Where several pins of the instance have that limit, a row must name
+every one of them. A violation that no row accepts fails the run.
 """
 
 import argparse
@@ -103,22 +104,22 @@ def read_sdf_checks(files, wanted, mtm):
 
 
 def identify(row, checks, scopes):
-    """(pin, edge) of a report row, or a reason why it can't be told."""
+    """The (pin, edge) pairs that a report row can be, and a reason where it is not exactly one."""
     scope, name = scope_of(row[1], scopes)
     if scope is None:
-        return None, f"{row[1]} lies in no scope with an SDF file"
+        return set(), f"{row[1]} lies in no scope with an SDF file"
     kind = SDF_CHECK_KINDS.get(row[3])
     if kind is None:
-        return None, f"check {row[3]} not known"
+        return set(), f"check {row[3]} not known"
     entries = checks.get((scope, name))
     if entries is None:
-        return None, f"{row[1]} not found in the SDF of {scope}"
+        return set(), f"{row[1]} not found in the SDF of {scope}"
     limit = int(row[6])
     found = {(pin, edge) for entry_kind, edge, pin, value in entries
              if entry_kind == kind and abs(value - limit) <= 1 and pin.upper() != "CLK"}
     if len(found) != 1:
-        return None, f"{row[1]}: {len(found)} {kind} checks of {limit} ps in the SDF"
-    return found.pop(), None
+        return found, f"{row[1]}: {len(found)} {kind} checks of {limit} ps in the SDF"
+    return found, None
 
 
 # ---------------------------------------------------------------- netlists
@@ -224,14 +225,16 @@ def read_waivers(path):
             if len(fields) != 5 or fields[3] not in CONDITIONS or not fields[4].strip():
                 raise SystemExit(f"{path}:{number}: waiver row not understood: {line.strip()}")
             pin_edge = fields[2].split()
-            if len(pin_edge) != 2 or pin_edge[0] not in ("posedge", "negedge", "edge"):
+            if len(pin_edge) != 2 or pin_edge[0] not in ("posedge", "negedge", "edge") or \
+                    not all(pin_edge[1].split(",")):
                 raise SystemExit(f"{path}:{number}: pin and edge not understood: {fields[2]}")
-            rows.append({"instance": fields[0], "check": fields[1], "edge": pin_edge[0], "pin": pin_edge[1],
-                         "condition": fields[3], "reason": fields[4].strip(), "line": number})
+            rows.append({"instance": fields[0], "check": fields[1], "edge": pin_edge[0],
+                         "pins": pin_edge[1].split(","), "condition": fields[3], "reason": fields[4].strip(),
+                         "line": number})
     return rows
 
 
-def scan_enable_low(context, scope, name):
+def scan_enable_low(context, scope, name, row):
     """The run holds the scan enable port low, and the flop's SCE is that port."""
     if not context.scan_enable_low:
         return False, "the run does not hold a scan enable low"
@@ -241,7 +244,7 @@ def scan_enable_low(context, scope, name):
     return trace_to_port(context.netlists, scope, sce, context.scan_enable_low)
 
 
-def reset_assertion(context, scope, name):
+def reset_assertion(context, scope, name, row):
     """D comes from a flop whose D is tied high, so that it falls only under its
     asynchronous reset, and both flops' resets are one net through buffers."""
     netlist = context.netlists[scope]
@@ -264,32 +267,138 @@ def reset_assertion(context, scope, name):
     return True, None
 
 
-CONDITIONS = {"scan-enable-low": scan_enable_low, "reset-assertion": reset_assertion}
+def held_in_clear(context, scope, name, row):
+    """The flop's own RESET_B was recorded low from before the earlier of the
+    check's two events until the clear window after the later one."""
+    if "RESET_B" not in context.netlists[scope].pins.get(name, {}):
+        return False, f"{name} has no RESET_B pin"
+    record = context.clear_record
+    if record is None:
+        return False, "the run gave no clear record"
+    if record.error:
+        return False, record.error
+    if row[1] in record.tied:
+        return False, f"{name}'s RESET_B is tied high"
+    changes = record.changes.get(row[1])
+    if changes is None:
+        return False, f"{row[1]} is not in the clear record"
+    start = min(float(row[4]), float(row[5]))
+    end = max(float(row[4]), float(row[5])) + context.clear_window_ps
+    if record.end < end:
+        return False, (f"the clear record ends at {record.end / 1000:.3f} ns, "
+                       f"before the window closes at {end / 1000:.3f} ns")
+    before = [value for time, value in changes if time < start]
+    if not before or before[-1] != "0":
+        value = before[-1] if before else "not recorded"
+        return False, f"RESET_B is {value} before {start / 1000:.3f} ns"
+    for time, value in changes:
+        if start <= time <= end and value != "0":
+            return False, (f"RESET_B goes {value} at {time / 1000:.3f} ns, inside the window "
+                           f"{start / 1000:.3f} to {end / 1000:.3f} ns")
+    return True, None
 
 
-def waiver_for(row, pin, edge, waivers, context):
-    """The first waiver row that accepts a violation, or the reasons none did."""
+CONDITIONS = {"scan-enable-low": scan_enable_low, "reset-assertion": reset_assertion, "held-in-clear": held_in_clear}
+
+
+def waiver_for(row, found, waivers, context):
+    """The first waiver row that accepts a violation, whichever of the found
+    (pin, edge) pairs it is, or the reasons none did."""
     scope, name = scope_of(row[1], context.netlists)
     reasons = []
     for waiver in waivers:
-        if waiver["check"] != row[3] or waiver["pin"] != pin or waiver["edge"] not in (edge, "edge"):
+        if waiver["check"] != row[3]:
+            continue
+        if not all(pin in waiver["pins"] and waiver["edge"] in (edge, "edge") for pin, edge in found):
             continue
         if not fnmatch.fnmatchcase(name or "", waiver["instance"]):
             continue
         if scope is None:
             reasons.append(f"{row[1]} lies in no scope with a netlist")
             continue
-        held, why = CONDITIONS[waiver["condition"]](context, scope, name)
+        held, why = CONDITIONS[waiver["condition"]](context, scope, name, row)
         if held:
             return waiver, None
         reasons.append(f"line {waiver['line']}: {why}")
     return None, "; ".join(reasons) or "no waiver row"
 
 
+# ---------------------------------------------------------------- clear record
+
+RECORD_CHANGE = re.compile(r"^(?P<time>\d+) (?P<index>\d+) (?P<value>[01xz])$")
+RECORD_PIN = re.compile(r"^pin (?P<index>\d+) (?P<name>\S+)$")
+RECORD_TIED = re.compile(r"^tied (?P<name>\S+)$")
+
+
+class ClearRecord:
+    """Changes of RESET_B at each probed flop, as the run's probe wrote them:
+    {instance: [(time_ps, value)]}, and the flops whose RESET_B is tied high.
+    Anything short of a whole record leaves the reason in error."""
+
+    def __init__(self, path):
+        self.changes = {}
+        self.tied = set()
+        self.end = None
+        self.error = None
+        self.count = 0
+        try:
+            with open(path, errors="replace") as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            self.error = f"no clear record ({error.strerror}: {path})"
+            return
+        counts = None
+        names = {}
+        samples = {}
+        last = 0
+        for number, line in enumerate(lines, 1):
+            change = RECORD_CHANGE.match(line)
+            pin = RECORD_PIN.match(line)
+            tie = RECORD_TIED.match(line)
+            if self.end is not None:
+                self.error = f"clear record line {number} follows its end: {line}"
+                return
+            if change:
+                time = int(change["time"])
+                if time < last:
+                    self.error = f"clear record line {number} goes back in time: {line}"
+                    return
+                last = time
+                samples.setdefault(int(change["index"]), []).append((time, change["value"]))
+            elif pin and int(pin["index"]) not in names:
+                names[int(pin["index"])] = pin["name"]
+            elif tie and tie["name"] not in self.tied:
+                self.tied.add(tie["name"])
+            elif re.fullmatch(r"pins \d+ tied \d+", line) and counts is None:
+                counts = int(line.split()[1]), int(line.split()[3])
+            elif re.fullmatch(r"end \d+", line) and int(line.split()[1]) >= last:
+                self.end = int(line.split()[1])
+            else:
+                self.error = f"clear record line {number} not understood: {line}"
+                return
+        if counts is None:
+            self.error = f"clear record {path} has no pin counts"
+            return
+        pins, tied = counts
+        if sorted(names) != list(range(pins)) or any(index not in names for index in samples):
+            self.error = f"clear record names {len(names)} pins and has values of {len(samples)}, not {pins}"
+        elif len(self.tied) != tied:
+            self.error = f"clear record names {len(self.tied)} of its {tied} tied pins"
+        elif any(samples.get(index, [(None,)])[0][0] != 0 for index in range(pins)):
+            self.error = "clear record has a pin without a value at time 0"
+        elif self.end is None:
+            self.error = f"clear record {path} has no end line, so the run did not finish"
+        else:
+            self.count = pins
+            self.changes = {names[index]: samples[index] for index in range(pins)}
+
+
 class Context:
-    def __init__(self, netlists, scan_enable_low):
+    def __init__(self, netlists, scan_enable_low, clear_record, clear_window_ns):
         self.netlists = netlists
         self.scan_enable_low = scan_enable_low
+        self.clear_record = clear_record
+        self.clear_window_ps = (clear_window_ns or 0.0) * 1000.0
 
 
 def pairs(values, what):
@@ -318,7 +427,12 @@ def main():
     parser.add_argument("--waivers", required=True, help="waiver file (tab-separated)")
     parser.add_argument("--scan-enable-low", metavar="PORT",
                         help="the run holds this port of the design low from start to end")
+    parser.add_argument("--clear-record", help="RESET_B of every flop as the run's probe recorded it")
+    parser.add_argument("--clear-window-ns", type=float,
+                        help="how long a flop's clear must stay low after the later event of a check")
     args = parser.parse_args()
+    if (args.clear_record is None) != (args.clear_window_ns is None):
+        parser.error("--clear-record and --clear-window-ns go together")
     waivers = read_waivers(args.waivers)
 
     reasons = []
@@ -380,12 +494,24 @@ def main():
         reasons.append(f"no timing-check report ({error.strerror})")
     if summaries and len(rows) != int(summaries[0]["count"]):
         reasons.append(f"{len(rows)} report rows against {summaries[0]['count']} violations in the log")
+
+    # the probe's record of the clears, which a run that has one must write whole
+    record = None
+    if args.clear_record:
+        record = ClearRecord(args.clear_record)
+        if record.error:
+            reasons.append(record.error)
+        else:
+            changes = sum(len(values) for values in record.changes.values()) - record.count
+            print(f"  clear record: {record.count} RESET_B pins probed ({len(record.tied)} more tied high), "
+                  f"{changes} changes after the first value, ends at {record.end / 1000:.3f} ns")
     settle_ps = args.settle_ns * 1000.0
     settling = [row for row in rows if float(row[4]) < settle_ps]
     late = [row for row in rows if float(row[4]) >= settle_ps]
 
     # each late violation's pin, and the waiver row that accepts it
     waived = []
+    refusals = []
     if late:
         sdf_files = pairs(args.sdf, "sdf")
         scopes = {scope for scope, _ in sdf_files}
@@ -397,23 +523,27 @@ def main():
             if path not in parsed:
                 parsed[path] = Netlist(path)
             netlists[scope] = parsed[path]
-        context = Context(netlists, args.scan_enable_low)
+        context = Context(netlists, args.scan_enable_low, record, args.clear_window_ns)
         kept = []
         for row in late:
-            found, why = identify(row, checks, scopes)
-            if found is None:
-                print(f"  pin not identified: {why}")
+            found, unclear = identify(row, checks, scopes)
+            if not found:
+                print(f"  pin not identified: {unclear}")
                 kept.append(row)
+                refusals.append(f"pin not identified: {unclear}")
                 continue
-            pin, edge = found
-            waiver, why = waiver_for(row, pin, edge, waivers, context)
-            label = f"{row[3]} {edge} {pin} of {row[1]} at {float(row[0]) / 1000:.3f} ns, short by {row[7]} ps"
+            waiver, why = waiver_for(row, found, waivers, context)
+            pins = " or ".join(f"{edge} {pin}" for pin, edge in sorted(found))
+            label = f"{row[3]} {pins} of {row[1]} at {float(row[0]) / 1000:.3f} ns, short by {row[7]} ps"
             if waiver:
                 print(f"  waived (line {waiver['line']}, {waiver['condition']}): {label}")
                 waived.append(row)
             else:
+                if unclear:
+                    why = f"pin not identified: {unclear}; {why}"
                 print(f"  not waived: {label} ({why})")
                 kept.append(row)
+                refusals.append(why)
         late = kept
     kinds = {}
     for row in late:
@@ -422,7 +552,7 @@ def main():
         first = late[0]
         reasons.append(f"{len(late)} timing violations ({', '.join(f'{n} {k}' for k, n in sorted(kinds.items()))}), "
                        f"first {first[3]} at {first[1]} ({first[2]}) at {float(first[0]) / 1000:.3f} ns, "
-                       f"short by {first[7]} ps")
+                       f"short by {first[7]} ps ({refusals[0]})")
 
     print(f"  {len(annotations)} SDF files applied, {infeasible} negative-limit pairs the simulator could not realize")
     print(f"  {len(rows)} timing violations, {len(settling)} of them before {args.settle_ns:g} ns, "
