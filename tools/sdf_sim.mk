@@ -102,6 +102,17 @@ $(SDF_DIR)/sim/%.done: $(SDF_DIR)/sdf/search_partition.done $(SDF_DIR)/sdf/monal
 	  --report $(@D)/prepare_$*.rpt || { echo "FAIL SDF of the $* corner not prepared"; exit 1; }
 	touch $@
 
+# The partition's scan runs read its file alone, which needs no top layout.
+$(SDF_DIR)/sim/partition_%.done: $(SDF_DIR)/sdf/search_partition.done $(SDF_PARTITION_FINAL).v \
+  $(ROOT)/tb/gate/sdf_prepare.py
+	mkdir -p $(@D)
+	rm -f $@
+	python3 $(ROOT)/tb/gate/sdf_prepare.py \
+	  --partition-sdf $(SDF_DIR)/sdf/search_partition_$*.sdf --partition-netlist $(SDF_PARTITION_FINAL).v \
+	  --partition-out $(@D)/partition_$*.sdf --report $(@D)/prepare_partition_$*.rpt \
+	  || { echo "FAIL SDF of the partition's $* corner not prepared"; exit 1; }
+	touch $@
+
 # annotations (scope, corner): the partition alone, and the top with the
 # partition's file in every copy, then the wires across the copies' pins
 sdf_partition_files = -sdf $(SDF_MTM_$(2)):$(1)=$(SDF_DIR)/sim/search_partition_$(2).sdf
@@ -126,39 +137,52 @@ sdf_partition_netlists = --netlist $(1)=$(SDF_PARTITION_FINAL).v
 sdf_top_netlists = --netlist $(1)=$(SDF_TOP_FINAL).v \
   $(foreach copy,$(SDF_COPIES),--netlist $(1).$(copy)=$(SDF_PARTITION_FINAL).v)
 
+# Each run takes a probe (folder, netlists) as a second top beside the
+# bench, which records RESET_B at every flop for the held-in-clear waiver.
+# The verdict wants the clear held for the run's longest clock period after
+# the edge: 40 ns in the scan runs, and in the BIST runs the longer of
+# axil_aclk (two core periods) and pix_clk.
+sdf_clear_probe = python3 $(ROOT)/tb/gate/clear_probe.py $(2) --record $(1)/clear_record.txt --out $(1)/clear_probe.sv
+sdf_clear_record = --clear-record $(1)/clear_record.txt --clear-window-ns $(2)
+SDF_CLEAR_WINDOW_NS := $(shell python3 -c 'print(max(2 * $(SDF_PERIOD_NS), $(SDF_PIX_NS)))')
+
 # scan shift (level, corner); the shift clock is the bench's 40 ns, as in
 # the shift constraints
 SDF_SCAN_NETLISTS_search_partition := $(SDF_PARTITION_FINAL).v
 SDF_SCAN_SRAMS_search_partition := $(SDF_PARTITION_SRAMS)
 SDF_SCAN_DEFINES_search_partition :=
-SDF_SCAN_FILES_search_partition = $(call sdf_partition_files,scan_shift_tb.dut,$(1))
+SDF_SCAN_FILES_search_partition = -sdf $(SDF_MTM_$(1)):scan_shift_tb.dut=$(SDF_DIR)/sim/partition_$(1).sdf
+SDF_SCAN_PREPARED_search_partition := partition_
 SDF_SCAN_COUNT_search_partition := 1
 SDF_SCAN_NETLIST_ARGS_search_partition = $(call sdf_partition_netlists,scan_shift_tb.dut)
 SDF_SCAN_NETLISTS_monal_pe := $(SDF_TOP_FINAL).v $(SDF_PARTITION_FINAL).v
 SDF_SCAN_SRAMS_monal_pe := $(SDF_SRAMS)
 SDF_SCAN_DEFINES_monal_pe := +define+SCAN_TOP
 SDF_SCAN_FILES_monal_pe = $(call sdf_top_files,scan_shift_tb.dut,$(1))
+SDF_SCAN_PREPARED_monal_pe :=
 SDF_SCAN_COUNT_monal_pe := $(SDF_TOP_FILE_COUNT)
 SDF_SCAN_NETLIST_ARGS_monal_pe = $(call sdf_top_netlists,scan_shift_tb.dut)
 SDF_SCAN_PERIOD_NS := 40
 
 define sdf_scan_run
 .PHONY: sdf_scan_$(1)_$(2)
-sdf_scan_$(1)_$(2): $(SDF_DIR)/sim/$(2).done
+sdf_scan_$(1)_$(2): $(SDF_DIR)/sim/$(SDF_SCAN_PREPARED_$(1))$(2).done
 	rm -rf $(SDF_DIR)/scan_$(1)_$(2)
 	mkdir -p $(SDF_DIR)/scan_$(1)_$(2)
 	python3 $(ROOT)/tb/scan/scan_chains.py --top $(1) $$(addprefix --netlist ,$(SDF_SCAN_NETLISTS_$(1))) \
 	  --liberty $(SDF_CELL_LIB_typ) $$(addprefix --liberty ,$$(call sdf_sram_libs,$(SDF_SCAN_SRAMS_$(1)),typ)) \
 	  --include $(SDF_DIR)/scan_$(1)_$(2)/scan_chains.svh --report $(SDF_DIR)/scan_$(1)_$(2)/scan_chains.rpt
+	$$(call sdf_clear_probe,$(SDF_DIR)/scan_$(1)_$(2),$$(SDF_SCAN_NETLIST_ARGS_$(1)))
 	printf '%s\n' +incdir+$(SDF_DIR)/scan_$(1)_$(2) $(SDF_SCAN_DEFINES_$(1)) $(SDF_CELL_MODELS) $(SDF_SRAM_CORE) \
 	  $$(foreach sram,$(SDF_SCAN_SRAMS_$(1)),$(SDF_KIT)/sg13g2_sram/verilog/$$(sram).v) $(SDF_SCAN_NETLISTS_$(1)) \
-	  $(SDF_SCAN_BENCH) > $(SDF_DIR)/scan_$(1)_$(2)/sim.f
-	status=0; $$(POPPY_SDF) -f $(SDF_DIR)/scan_$(1)_$(2)/sim.f --top scan_shift_tb \
+	  $(SDF_SCAN_BENCH) $(SDF_DIR)/scan_$(1)_$(2)/clear_probe.sv > $(SDF_DIR)/scan_$(1)_$(2)/sim.f
+	status=0; $$(POPPY_SDF) -f $(SDF_DIR)/scan_$(1)_$(2)/sim.f --top scan_shift_tb --top clear_probe \
 	  $$(call SDF_SCAN_FILES_$(1),$(2)) -tchk_report $(SDF_DIR)/scan_$(1)_$(2)/tchk.rpt \
 	  > $(SDF_DIR)/scan_$(1)_$(2)/sim.log 2>&1 || status=$$$$?; \
 	grep -E '^(PASS|FAIL)' $(SDF_DIR)/scan_$(1)_$(2)/sim.log; \
 	$$(call sdf_verdict,$(SDF_DIR)/scan_$(1)_$(2),$$@,PASS scan shift,$(SDF_SCAN_COUNT_$(1)),$(SDF_SCAN_PERIOD_NS),\
-	  $$(call sdf_check_files,$$(call SDF_SCAN_FILES_$(1),$(2)),$(2)) $$(SDF_SCAN_NETLIST_ARGS_$(1)))
+	  $$(call sdf_check_files,$$(call SDF_SCAN_FILES_$(1),$(2)),$(2)) $$(SDF_SCAN_NETLIST_ARGS_$(1)) \
+	  $$(call sdf_clear_record,$(SDF_DIR)/scan_$(1)_$(2),$(SDF_SCAN_PERIOD_NS)))
 endef
 
 # BIST over AXI4-Lite (corner) at the functional clocks; the bench's inputs
@@ -172,8 +196,10 @@ define sdf_bist_run
 sdf_bist_$(1): $(SDF_DIR)/sim/$(1).done
 	rm -rf $(SDF_DIR)/bist_$(1)
 	mkdir -p $(SDF_DIR)/bist_$(1)
+	$$(call sdf_clear_probe,$(SDF_DIR)/bist_$(1),$$(call sdf_top_netlists,monal_pe_tb.dut))
 	cd $(ROOT) && status=0; $$(POPPY_SDF) -f tb/gate/kit_models.f --timescale 1ns/1ps \
-	  $(SDF_TOP_FINAL).v $(SDF_PARTITION_FINAL).v rtl/monal_pkg.sv $$(SDF_BENCH_FILES) --top monal_pe_tb \
+	  $(SDF_TOP_FINAL).v $(SDF_PARTITION_FINAL).v rtl/monal_pkg.sv $$(SDF_BENCH_FILES) \
+	  $(SDF_DIR)/bist_$(1)/clear_probe.sv --top monal_pe_tb --top clear_probe \
 	  +test=bist +period_ns=$(SDF_PERIOD_NS) +pix_ns=$(SDF_PIX_NS) +east_window_ns=$(SDF_EAST_WINDOW_NS) \
 	  $$(call sdf_top_files,monal_pe_tb.dut,$(1)) \
 	  -sdf $(SDF_MTM_$(1)):monal_pe_tb.dut=$(SDF_DIR)/sim/inputs_$(1).sdf -tchk_report $(SDF_DIR)/bist_$(1)/tchk.rpt \
@@ -181,7 +207,8 @@ sdf_bist_$(1): $(SDF_DIR)/sim/$(1).done
 	$$(call sdf_verdict,$(SDF_DIR)/bist_$(1),$$@,BENCH PASS,$(SDF_BIST_FILE_COUNT),$(SDF_PERIOD_NS),\
 	  $$(call sdf_check_files,$$(call sdf_top_files,monal_pe_tb.dut,$(1)) \
 	  -sdf $(SDF_MTM_$(1)):monal_pe_tb.dut=$(SDF_DIR)/sim/inputs_$(1).sdf,$(1)) \
-	  $$(call sdf_top_netlists,monal_pe_tb.dut) --scan-enable-low $(SDF_BIST_SCAN_ENABLE))
+	  $$(call sdf_top_netlists,monal_pe_tb.dut) --scan-enable-low $(SDF_BIST_SCAN_ENABLE) \
+	  $$(call sdf_clear_record,$(SDF_DIR)/bist_$(1),$(SDF_CLEAR_WINDOW_NS)))
 endef
 
 $(foreach level,search_partition monal_pe,$(foreach corner,$(SDF_CORNERS),$(eval $(call sdf_scan_run,$(level),$(corner)))))
