@@ -66,16 +66,18 @@ wide_space:
 
 # Whole sign-off of every level, partition first, from a clean checkout.
 # It runs outside CI; its failures are the next work. The six power-cycle
-# runs of the final netlist (two runs, three seeds) go beside the two
-# sign-off runs, one after the other, at most four simulations at a time:
-# all six beside the top's sign-off left 2.3 GB free of 48 GB (power6).
-# Sign-off takes 8 threads and each simulation 4.
+# runs of the final netlist (two runs, three seeds) and the simulations with
+# the layout's delays (sdf_sim, one after the other) go beside the two
+# sign-off runs, at most four power-cycle runs at a time: all six beside the
+# top's sign-off left 2.3 GB free of 48 GB (power6). Sign-off takes
+# NUM_CORES threads and each simulation 4. The other own checks follow,
+# since the summed static drop reads both sign-off runs.
 .PHONY: signoff signoff_levels
 signoff:
 	$(MAKE) DESIGN=search_partition finish views
 	$(MAKE) DESIGN=monal_pe finish
-	$(MAKE) -j 5 -k signoff_levels netlist_power
-	$(MAKE) -k layout_checks wide_space scan_shift netlist_xcheck netlist_bist handoff sdf_sim compare_boundary
+	$(MAKE) -j 6 -k signoff_levels netlist_power sdf_sim
+	$(MAKE) -k layout_checks wide_space scan_shift netlist_xcheck netlist_bist handoff compare_boundary
 
 signoff_levels:
 	signoff run signoff/search_partition.toml -j $(NUM_CORES) --out build/signoff/search_partition
