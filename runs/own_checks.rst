@@ -133,6 +133,53 @@ run has not been repeated with the probe.
 The run of release 1.3's layouts showed no violation at this pulse, since
 it depends on where the pulse falls against the clock at the fast corner.
 
+On the layouts of top_run34 and part_run26 (run own_checks31, ``make -k
+layout_checks wide_space scan_shift netlist_xcheck netlist_bist handoff
+compare_boundary`` with the ``ir`` folders of top_whole11 and part_whole10)
+every check passes::
+
+    func slow setup 0.127 tns 0.000 hold 0.341 hold_tns 0.000
+    func fast setup 2.247 tns 0.000 hold 0.101 hold_tns 0.000
+    srch_off slow setup 0.127 tns 0.000 hold 0.341 hold_tns 0.000
+    srch_off fast setup 2.247 tns 0.000 hold 0.101 hold_tns 0.000
+    shift slow setup 6.125 tns 0.000 hold 0.341 hold_tns 0.000
+    shift fast setup 7.130 tns 0.000 hold 0.101 hold_tns 0.000
+    FLAT TIMING PASS
+    SUPPLY CHECK PASS
+    VDD_SRCH     11.500         0.750   12.250   1.021
+    VSS          10.200         0.422   10.622   0.885
+    IR SUM PASS
+    UTILIZATION CHECK PASS search_partition (54.9%)
+    UTILIZATION CHECK PASS monal_pe (67.3%)
+    TM2.bR in monal_pe: 11172 polygons, 162 wide parts, 0 markers
+    WIDE SPACE PASS
+    PASS scan shift: 4 chains, 1320 shifts
+    PASS scan shift: 24 chains, 1481 shifts
+    XCHECK PASS: 21872 through bus beats sent, 21867 delivered
+    XMON PASS: 67412 samples of 8612 always-on registers (1476 with a reset), no unknown register or output
+    netlist_bist PASS
+    HANDOFF PASS: 28 checks of /work/main/build/handoff
+    largest view gain +0.002 ns: u_part0/pt_ready hold in func at slow
+    BOUNDARY PASS: no pin reads more than 0.020 ns better through the view
+
+The runs with the layout's delays on the same layouts, now with the clear
+probe, all pass (sdfprobe2 and sdf_work1 on the working build, and again
+in signoff_clean2). The fast BIST run meets the same three violations at the
+bench's pix_rst_n pulse as own_checks30 and accepts each by a row::
+
+    waived (line 25, held-in-clear): $setup negedge D or posedge D of monal_pe_tb.dut.u_image.u_capture.u_fifo.rd_binary[1]$_DFFE_PP0P_ at 898764.901 ns, short by 16 ps
+    waived (line 25, held-in-clear): $setup negedge D or posedge D of monal_pe_tb.dut.u_image.u_capture.u_fifo.rd_binary[2]$_DFFE_PP0P_ at 898764.900 ns, short by 16 ps
+    waived (line 23, scan-enable-low): $setup negedge SCD of monal_pe_tb.dut.u_image.u_capture.u_fifo.g_pointer_sync[0].u_wr_to_rd.data_out$_DFF_PP0_ at 898764.905 ns, short by 27 ps
+    sdf_bist_fast PASS
+
+In the record, RESET_B of ``rd_binary[1]`` fell at 898,764.627 ns and rose
+at 898,997.520 ns, across the clock edge at 898,765.010 ns and the window's
+end at 898,805.010 ns. The slow BIST run accepts nothing: its 751
+violations all lie in the first clock period. The probe records 1,792
+RESET_B pins at the top and lists 23,832 as tied high; with it the fast BIST
+run took 42 minutes (9.8 without it) and the slow one 53 minutes, beside
+other runs.
+
 Flat timing
 -----------
 

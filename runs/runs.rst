@@ -7,7 +7,7 @@ and 50 ps uncertainty. "Flow" figures are the layout tool's own reports;
 "sign-off" figures come from the sign-off command with its own extraction.
 Overflow is the global router's, in tracks. Records: first_synthesis.rst,
 placement.rst, partition_route.rst, top_route.rst, top_eco.rst, bench.rst,
-signoff.rst, release_1_3.rst, release_1_4.rst.
+signoff.rst, release_1_3.rst, release_1_4.rst, tm2_spacing.rst.
 
 .. list-table::
    :header-rows: 1
@@ -840,3 +840,93 @@ signoff.rst, release_1_3.rst, release_1_4.rst.
      - n/a
      - 0
      - exit 0 in 18 minutes
+   * - part_run26 (the partition rebuilt from the committed files of aa06d51 on a new machine)
+     - search_partition
+     - GDS
+     - +1.218 (func slow, ECO check)
+     - 0
+     - +0.118 (fast, ECO check)
+     - 209 over derated capacity
+     - 0 (router)
+     - equal to part_run25 in every figure
+   * - top_run33r (release 1.4's top rebuilt from aa06d51, for the TopMetal2 spacing; not kept)
+     - monal_pe
+     - GDS
+     - +0.126 (func and srch_off slow, ECO check)
+     - 0
+     - +0.101 (fast, ECO check)
+     - 9,113 over derated capacity on 5,597 edges
+     - 0 (router); 78 TM2.bR markers (own deck)
+     - equal to top_run33; TM2.bR broken by the ring rows, the comb finger pairs and the band stripe pairs (runs/tm2_spacing.rst)
+   * - top_run34 (TopMetal2 ring rows 8 um at 5 um, fingers 7 um and stripes 9 um apart; on part_run26's views)
+     - monal_pe
+     - GDS
+     - +0.127 (func and srch_off slow, ECO check)
+     - 0
+     - +0.101 (fast, ECO check)
+     - 9,113 over derated capacity on 5,597 edges
+     - 0 (router); 0 TM2.bR markers
+     - overflow and flow slacks as top_run33, 49,615 placed cells (49,619 in top_run33); the layout of this state
+   * - part_whole9 (whole sign-off in the default folder, working build; layout part_run26)
+     - search_partition
+     - GDS
+     - +1.398
+     - 0
+     - +0.146
+     - n/a
+     - 0
+     - SIGNOFF PASS, 30 passed; 50.997 mW
+   * - top_drc2 (sign-off --only drc on top_run34, after part_whole9)
+     - monal_pe
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0, main rules and own TM2.bR deck
+     - drc PASS: own/tm2_wide_space, 590 kit rules with no marker (top_drc1, before part_whole9, stopped at the partition's missing report)
+   * - sdfprobe2 (the runs with the layout's delays on top_run34 with the clear probe, working build)
+     - both
+     - gate-level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition scan fast and slow PASS; top BIST fast PASS, its three violations accepted (two held-in-clear, one scan-enable-low), 42 min against 9.8 min without the probe; then sdf_work1: top scan fast and slow, partition scan fast and slow and top BIST slow PASS
+   * - own_checks31 (own checks on top_run34 and part_run26, working build; ir folders of signoff_clean2)
+     - both
+     - GDS
+     - +0.127 (func and srch_off slow, flat)
+     - 0
+     - +0.101 (fast, flat)
+     - n/a
+     - 0 TM2.bR markers
+     - every check PASS (BOUNDARY +0.002 ns, HANDOFF 28, utilization 67.3% and 54.9%, IR SUM, WIDE SPACE)
+   * - part_release6 (release sign-off in the default folder, working build; layout part_run26)
+     - search_partition
+     - GDS
+     - +1.398
+     - 0
+     - +0.146
+     - n/a
+     - 0
+     - SIGNOFF PASS, 30 passed, record 17 of 17
+   * - top_release6 (release sign-off in the default folder, working build; layout top_run34)
+     - monal_pe
+     - GDS
+     - +0.316
+     - 0
+     - +0.108
+     - n/a
+     - 0, main rules and own TM2.bR deck
+     - SIGNOFF PASS, 31 passed, record 18 of 18, levels on part_release6, mutants 26 of 30 and 17 of 20; bench 142 s beside other runs
+   * - signoff_clean2 (make signoff NUM_CORES=4 in a fresh clone of 6e2b072; whole runs part_whole10 and top_whole11 inside)
+     - both
+     - GDS
+     - +1.398 / +0.316
+     - 0
+     - +0.146 / +0.108
+     - 9,113 (top, as top_run34)
+     - 0, main rules and own TM2.bR deck
+     - exit 0 in 3 h 57 min (17:09:55 to 21:07:15): both levels SIGNOFF PASS (top 266.71 mW, mutants 26 of 30 and 17 of 20), six power-cycle runs PASS, every SDF run PASS, every own check PASS

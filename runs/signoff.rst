@@ -655,3 +655,56 @@ The top's mutation run there caught 26 of 30 and 17 of 20.
 No ``make signoff`` from a clean checkout was run for release 1.4; each of
 its steps ran on the working build (part_whole8, top_whole10, part_release5,
 top_release5, power8, own_checks30).
+
+TopMetal2 spacing and the held-in-clear rows (signoff_clean2)
+--------------------------------------------------------------
+
+The top's grid keeps the kit's TM2.bR since aa89626 (runs/tm2_spacing.rst),
+and the verdict of the runs with the layout's delays has the held-in-clear
+rows since a1ac9fc (runs/own_checks.rst). ``make signoff NUM_CORES=4`` ran in
+a fresh clone of 6e2b072 with its own ``build`` folder, from 17:09:55 on
+2026-12-26, with the layouts and runs of the working build beside it. It built both layouts from the committed files in about 7
+minutes (equal to part_run26 and top_run34), then ran the two whole
+sign-offs one after the other (part_whole10, top_whole11) beside the six
+power-cycle runs of the netlist and the runs with the layout's delays::
+
+    SIGNOFF PASS search_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+      power_mw=50.997 setup_slack_ns=1.3977 hold_slack_ns=0.14617 die_area_um2=1.3052e+06
+    PASS  drc          4 of 4 items passed (own/tm2_wide_space: 2 rules ran; deck: 590 KLayout rules)
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS monal_pe: 30 passed; not applicable: lock, frozen, rebuilt, faults
+      synth_cells=39998 power_mw=266.71 setup_slack_ns=0.31649 hold_slack_ns=0.10834 die_area_um2=7.7152e+06
+    sdf_scan_monal_pe_fast, _slow, sdf_scan_search_partition_fast, _slow PASS
+    sdf_bist_slow PASS, sdf_bist_fast PASS (2 held-in-clear, 1 scan-enable-low waived)
+    netlist_power_power_search_seed1..3 PASS, netlist_power_power_seed1..3 PASS
+    FLAT TIMING PASS / SUPPLY CHECK PASS / IR SUM PASS / UTILIZATION CHECK PASS (both levels)
+    TM2.bR in monal_pe: 11172 polygons, 162 wide parts, 0 markers / WIDE SPACE PASS
+    PASS scan shift: 24 chains, 1481 shifts / 4 chains, 1320 shifts
+    XCHECK PASS / XMON PASS / netlist_bist PASS
+    HANDOFF PASS: 28 checks
+    BOUNDARY PASS: no pin reads more than 0.020 ns better through the view
+
+It ended with exit 0 at 21:07:15 (3 h 57 min). The power runs took about
+2 h 30 min each; the last of them started at 18:10 and ended at 20:48, and the own checks after it took 19
+minutes. The power-cycle runs kept the counts of power8 (power_search: 8
+power cycles, 17 changes, 211,228 samples; power: 4 cycles, 10 changes,
+335,661, 334,994 and 336,584 samples).
+
+The top's mutation run caught 26 of 30 and 17 of 20, the partition's 27 of
+30 and 15 of 20. The top's static drop rose with the narrower ring rows
+(runs/supplies.rst). The lock item reads "not applicable" in the clone.
+
+On the working build, with the same layouts, ``signoff run
+signoff/LEVEL.toml --release`` in the default folders: the partition's
+(part_release6, -j 4) ended in SIGNOFF PASS, 30 passed, record 17 of
+17; then the top's (top_release6, -j 8) ended in SIGNOFF PASS, 31 passed,
+record 18 of 18, levels on part_release6, mutants 26 of 30 and 17 of 20.
+Both ran beside the power-cycle runs and the runs with the layout's delays
+of signoff_clean2, and the top's bench took 142 s there (114 s in
+top_whole11, 84 s in top_whole10 on a quieter machine)::
+
+    PASS  drc          4 of 4 items passed, 1484 s
+    PASS  mutants      2 of 2 items passed, 2188 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS monal_pe: 31 passed; not applicable: frozen, rebuilt, faults

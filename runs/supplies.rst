@@ -16,39 +16,49 @@ measured drop times 1.25.
    :header-rows: 1
 
    * - Rail
-     - Top (top_whole10)
-     - Partition (part_whole8)
+     - Top (top_whole11)
+     - Partition (part_whole10)
      - Sum at the workload
      - Sum at 1.25 times the workload
      - Limit
    * - VDD
-     - 8.622 mV
+     - 8.820 mV
      - not on VDD
-     - 8.622 mV, 0.718%
-     - 10.78 mV, 0.898%
+     - 8.820 mV, 0.735%
+     - 11.03 mV, 0.919%
      - 2%
    * - VDD_SRCH
-     - 10.300 mV
+     - 11.500 mV
      - 0.750 mV
-     - 11.050 mV, 0.921%
-     - 13.81 mV, 1.151%
+     - 12.250 mV, 1.021%
+     - 15.31 mV, 1.276%
      - 2%
    * - VSS
-     - 9.550 mV
+     - 10.200 mV
      - 0.422 mV
-     - 9.972 mV, 0.831%
-     - 12.47 mV, 1.039%
+     - 10.622 mV, 0.885%
+     - 13.28 mV, 1.106%
      - 2%
 
 Power in the window: 266.71 mW for the top with its four partitions at
-51.00 mW each (top_whole10, part_whole8, the layouts of release 1.4).
-``make ir_sum`` on the two runs' ``ir`` folders (limit 1.6% at the
-workload, which is 2% at 1.25 times)::
+51.00 mW each (top_whole11 and part_whole10, in signoff_clean2, on the
+layouts top_run34 and part_run26). ``make ir_sum`` on the two runs' ``ir``
+folders (limit 1.6% at the workload, which is 2% at 1.25 times)::
 
     net          top mV  partition mV   sum mV   sum %
-    VDD_SRCH     10.300         0.750   11.050   0.921
-    VSS           9.550         0.422    9.972   0.831
+    VDD_SRCH     11.500         0.750   12.250   1.021
+    VSS          10.200         0.422   10.622   0.885
     IR SUM PASS
+
+The TopMetal2 rows of the ring are 8 um wide since top_run34 (10 um
+before), to keep 5 um between them (runs/tm2_spacing.rst), and the comb
+fingers and band stripes moved within their pitch. With them the top's drop
+rose on every net: VDD from 8.622 to 8.820 mV, VDD_SRCH from 10.300 to
+11.500 mV and VSS from 9.550 to 10.200 mV.
+
+Release 1.4 (top_whole10, part_whole8, 266.71 mW) read VDD 8.622 mV,
+VDD_SRCH 11.050 mV and VSS 9.972 mV in sum, 0.898%, 1.151% and 1.039% at
+1.25 times the workload.
 
 Release 1.3 (top_whole9, part_whole7, 266.84 mW) read VDD 8.490 mV,
 VDD_SRCH 11.050 mV and VSS 10.002 mV in sum, 0.884%, 1.151% and 1.042% at
