@@ -930,3 +930,12 @@ signoff.rst, release_1_3.rst, release_1_4.rst, tm2_spacing.rst.
      - 9,113 (top, as top_run34)
      - 0, main rules and own TM2.bR deck
      - exit 0 in 3 h 57 min (17:09:55 to 21:07:15): both levels SIGNOFF PASS (top 266.71 mW, mutants 26 of 30 and 17 of 20), six power-cycle runs PASS, every SDF run PASS, every own check PASS
+   * - ci8 (.ci/run from a clean clone of 093e944, 21:12 to 21:39)
+     - both
+     - GDS
+     - passed
+     - 0
+     - passed
+     - n/a
+     - 0
+     - exit 0 in 26 minutes, WIDE SPACE PASS among the own checks
